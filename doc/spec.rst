@@ -1,0 +1,309 @@
+Silicate-MVBF specification
+===========================
+
+Silicate-MVBF is one eigenspace minimum-variance receive beamformer engine of a
+research ultrasound imaging processor. It takes delay-aligned, apodized RF data
+for a 32-channel aperture and produces one beamformed 24-bit sample for every
+depth sample. For each depth it forms the subarray-averaged 8x8 covariance,
+averages it over nine depths, diagonalizes it with five sweeps of parallel
+Jacobi rotations, keeps the dominant eigenvectors and applies the projected
+minimum-variance weight to the subarray-averaged data vector. It is closed as
+one flat ASAP7 hard macro named ``mvbf`` at 1.0 GHz, and the chip places 16
+copies of it side by side in one row.
+
+This document is the specification. It refines the architecture plan and takes
+precedence over it. Ports and registers are specified in the interface
+document, and the review of the plan is kept in the design review table.
+
+Data path overview
+------------------
+
+.. code-block:: text
+
+   s_axis (256 b) -> beat register -> channel ring (2 SRAMs, 64 depths)
+                                          |
+                         covariance MACs (4) -> window store (2 SRAMs)
+                                          |
+             window sum -> diagonal loading -> block scaling -> staging register
+                                          |
+             eigen engine: 8 column banks, angle unit, LANES rotation lanes,
+                           permutation network, 5 sweeps of 7 steps
+                                          |
+             weight unit: selection, one divider, dot products -> m_axis (32 b)
+
+The core runs on ``core_clk`` (1.0 GHz). The APB registers run on
+``apb_pclk`` (100 MHz), asynchronous to the core.
+
+Number formats
+--------------
+
+Every operation below is defined on integers, so the RTL and the reference
+model (``model/mvbf_model.py``) agree bit for bit. ``rne(v, n)`` is ``v / 2^n``
+rounded to the nearest integer with ties to even, for signed ``v``.
+``sat(v, w)`` clamps ``v`` to the range of a ``w``-bit two's complement
+number. A right shift ``>>>`` is arithmetic (rounds toward minus infinity).
+
+======================  ==========  ==============================================
+quantity                format      range or scale
+======================  ==========  ==============================================
+input sample x          s16         two's complement
+per-depth term R        s37         sum of 25 products
+window sum S            s41         sum of 9 terms
+trace T                 u44         sum of 8 diagonal window sums
+bank entry (A and V)    s20         V is Q2.18, so 1.0 is 262144
+cosine, sine            s16         Q1.14, so 1.0 is 16384
+averaged vector a       s16         input sample units
+eigenvalue lambda       s20         bank diagonal after the last sweep
+quotient u              s40         beta * 2^16 / lambda
+output y                s24         sign-extended to 32 bits at the port
+======================  ==========  ==============================================
+
+Covariance
+----------
+
+A depth sample holds channels x[0] to x[31]. For depth d the unit forms the 36
+terms with i <= j of
+
+    R_d(i, j) = sum over l = 0..24 of x[l+i] * x[l+j]
+
+exactly (37 bits). Four 16x16 MACs do the 900 products in 225 cycles.
+
+The window sum of output depth d is
+
+    S_d(i, j) = sum over k = d-4..d+4 of R_k(i, j)
+
+where a depth outside the receive line counts as zero. A line of N depths
+therefore gives N outputs, and its first and last four windows are shorter.
+
+Diagonal loading and block scaling
+----------------------------------
+
+With ``loading`` the line's 16-bit loading value (a fraction of 2^16):
+
+    T  = sum over i of S(i, i)
+    L  = rne(T * loading, 19)          (loading/2^16 of trace/8)
+    S'(i, i) = S(i, i) + L,  S'(i, j) = S(i, j) for i != j
+    T' = T + 8 L
+
+The shift is ``s = bitlen(T') - 19``, so that ``T' / 2^s`` lies in
+[2^18, 2^19). For ``s > 0`` each entry becomes ``sat(rne(S', s), 20)``, and for
+``s <= 0`` it becomes ``S' * 2^-s``, which is exact. Every entry and every
+eigenvalue of a positive semidefinite matrix is bounded by its trace, so in
+exact arithmetic no bank value reaches 2^19 in any step. A window whose ``T'``
+is 0 is flagged as zero. It still runs through the engine, and its output is 0.
+
+The subarray-averaged vector of output depth d is
+
+    a[i] = rne(2621 * sum over l = 0..24 of x[l+i], 16),  i = 0..7
+
+taken from depth d itself (2621 / 2^16 is 1/25 within 0.02%). It fits 16 bits.
+
+Eigen engine
+------------
+
+Bank b (b = 0..7) holds column b of the matrix A (entries 0 to 7, A[i][b]) and
+column b of the eigenvector matrix V (entries 8 to 15, V[i][b]), 16 entries of
+20 bits. The load writes the scaled upper triangle and its mirror into A and
+2^18 times the identity into V.
+
+A step has three parts.
+
+1. Angles. For pivot k = 0..3 with p = 2k and q = 2k+1 the angle unit reads
+   a_pp = A[p][p], a_qp = A[q][p] (both in bank p) and a_qq = A[q][q].
+2. Rotations. Every entry gets one column rotation, and every matrix entry
+   then gets one row rotation that reads the column results:
+
+   - column pass, for each i and pivot (p, q):
+     (A[i][p], A[i][q]) and (V[i][p], V[i][q]) become (c u - s v, s u + c v)
+   - row pass, for each j and pivot (p, q):
+     (A[p][j], A[q][j]) become (c u - s v, s u + c v) on the column results
+
+   A lane computes ``u' = sat(rne(c*u - s*v, 14), 20)`` and
+   ``v' = sat(rne(s*u + c*v, 14), 20)`` from the exact sums. A step is 96
+   such pair rotations (per pivot, 8 column pairs of A, 8 of V and 8 row pairs).
+3. Exchange. Whole banks move and, inside each bank, the matrix entries move
+   by the same permutation P, while the V entries keep their rows:
+   A_new[P(i)][P(b)] = A[i][b] and V_new[i][P(b)] = V[i][b], with
+
+   ====  ===  ===  ===  ===  ===  ===  ===  ===
+   b      0    1    2    3    4    5    6    7
+   P(b)   0    2    4    1    6    3    7    5
+   ====  ===  ===  ===  ===  ===  ===  ===  ===
+
+   This is the Brent and Luk round-robin order. Every move is to the same or a
+   neighboring bank pair, and P has order 7, so after the 35 exchanges of five
+   sweeps every bank is back in place. Each pair of original indices meets
+   once in every sweep of seven steps.
+
+Five sweeps of seven steps (35 steps) always run, with no convergence test.
+
+Angle unit
+----------
+
+The angle unit takes (a_pp, a_qp, a_qq) and returns the Q1.14 cosine and sine
+of theta, where tan(2 theta) = 2 a_qp / (a_qq - a_pp) and |theta| <= pi/4. It
+vectors on (|a_qq - a_pp|, sign(a_qq - a_pp) 2 a_qp), whose x is never
+negative, halves the angle and rotates. Here sign(0) is +1.
+
+Vectoring, 16 iterations on signed 26-bit X and Y and signed 19-bit Z (units
+of 2^-16 rad):
+
+    d  = a_qq - a_pp
+    X0 = 4 |d|,  Y0 = 8 a_qp if d >= 0 else -8 a_qp,  Z0 = 0
+    for i = 0..15:
+        if Y >= 0: X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + ATAN_V[i]
+        else:      X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - ATAN_V[i]
+
+Rotation, 16 iterations on signed 21-bit X and Y (units of 2^-18) and signed
+19-bit Z. The final vectoring Z, read in units of 2^-17 rad, is theta, so the
+halving costs nothing:
+
+    X0 = 159188 (round(2^18 / 1.6467602578654548)),  Y0 = 0,  Z0 = theta
+    for i = 0..15:
+        if Z >= 0: X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - ATAN_R[i]
+        else:      X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + ATAN_R[i]
+    c = sat(rne(X, 4), 16),  s = sat(rne(Y, 4), 16)
+
+If a_qp is 0 the result is exactly c = 16384 and s = 0, and the iterations
+are not used. This keeps a diagonal block (and the all-zero matrix) unrotated.
+
+The tables are round(atan(2^-i) * 2^16) and round(atan(2^-i) * 2^17):
+
+    ATAN_V = 51472 30386 16055 8150 4091 2047 1024 512 256 128 64 32 16 8 4 2
+    ATAN_R = 102944 60771 32110 16299 8181 4095 2048 1024 512 256 128 64 32 16 8 4
+
+Weight unit
+-----------
+
+After the last sweep bank k holds the eigenvalue lambda_k = A[k][k] and the
+eigenvector column V[.][k]. With ``keep`` the line's 16-bit keep value:
+
+    lc_k  = max(lambda_k, 1)
+    lmax  = max over k of lc_k
+    kept  = { k : lc_k * 2^16 > keep * lmax }
+    beta_k = sum over i of V[i][k]                         (s23)
+    g_k   = sat(rne(sum over i of V[i][k] * a[i], 18), 20)
+    u_k   = rne(beta_k * 2^16 / lc_k)                       (s40)
+    N     = sum over kept k of u_k * g_k
+    D     = sum over kept k of u_k * beta_k
+    y     = 0 if the window is zero or D <= 0
+            else sat(rne(N * 2^18 / D), 24)
+
+Here rne of a quotient is the exact rational rounded to nearest, ties to even.
+The largest eigenvalue is always kept, because keep is below 2^16. This is
+the minimum-variance weight w = R^-1 1 / (1' R^-1 1) restricted to the kept
+eigenspace and applied to a, since u_k = beta_k / lambda_k, N = w' a D and the
+division by D is done once on the result. The unit uses one iterative divider
+for the eight quotients u_k and for N / D, and each division takes a fixed
+number of cycles.
+
+Lines and configuration
+-----------------------
+
+A receive line begins with a beat that has ``s_axis_tuser`` set and ends with
+a beat that has ``s_axis_tlast`` set. Each depth sample is two beats, channels
+0 to 15 first. Output samples leave in depth order, one per input depth, with
+``m_axis_tuser`` on the first sample of a line and ``m_axis_tlast`` on its
+last.
+
+The configuration values ``loading`` and ``keep`` are set through APB and
+sent to the core as one set by a write to APPLY. The core takes the set that
+it holds when a line's first beat is accepted, and stores it in a two-entry
+line queue, so every depth of that line uses the same set. The loading is
+applied at each window of the line, and the keep value travels in the staging
+register with the matrix. A first beat waits while both queue entries hold
+lines that have not yet left the covariance unit.
+
+Throughput
+----------
+
+The eigen engine sets the rate. A step is the angle loop (22 cycles, the
+exchange included), 96 / LANES rotation cycles and a drain of about 4 cycles.
+
+==============================================  ======  ======  ======
+work per output sample                          1 lane  2 lanes 3 lanes
+==============================================  ======  ======  ======
+load of the staged matrix and identity               8       8       8
+35 steps                                         4,270   2,590   2,030
+weight unit reading the banks                      400     400     400
+total, cycles                                    4,678   2,998   2,438
+==============================================  ======  ======  ======
+
+The acceptance limit is 4,096 cycles a sample in the sustained run, so LANES
+is 2 or 3. One lane misses the limit and is not a valid configuration. The
+covariance unit (about 450 cycles) and the ring work for the next sample
+overlap with the engine.
+
+Angle loop, from the write-back of a pivot entry to its cosine and sine at the
+lanes:
+
+=============================================  ======
+stage                                          cycles
+=============================================  ======
+exchange                                            1
+pivot registers                                     1
+difference, absolute value, doubling                1
+CORDIC vectoring, 16 iterations                     8
+halving and CORDIC rotation, 16 iterations          8
+rounding and distribution to both lanes             2
+total, against the bound of 22                     21
+=============================================  ======
+
+Units and their interfaces
+--------------------------
+
+======================  ==================  =====================================================
+unit                    module              contents
+======================  ==================  =====================================================
+input and ring          ``mvbf_ring``       beat register and skid buffer, ring write and read
+                                            control, ``u_ring0`` and ``u_ring1``
+covariance unit         ``mvbf_cov``        four MACs, window store control with ``u_win0`` and
+                                            ``u_win1``, window sum, loading, block scaling,
+                                            averaged vector, line queue, staging register
+eigen engine            ``mvbf_eig``        eight column banks, operand muxes, angle unit
+                                            (``mvbf_eig_angle``), rotation lanes
+                                            (``mvbf_eig_lane``), permutation network, sweep
+                                            control
+weight unit             ``mvbf_wgt``        selection, divider, dot products, output register
+                                            and skid buffer
+control                 ``mvbf_ctl``        APB registers, configuration and status crossings,
+                                            reset synchronizers
+======================  ==================  =====================================================
+
+SRAMs, clock gates and synchronizers are only instantiated through the
+wrappers ``mvbf_sram_ring``, ``mvbf_sram_window``, ``mvbf_clock_gate``,
+``mvbf_sync`` and ``mvbf_reset_sync``. Every register group with an enable is
+clocked through ``mvbf_clock_gate``, whose test enable is ``scan_en``, and
+every gate is held open while its domain's reset is asserted. Every flop has a
+synchronous reset or none.
+
+The units talk over these signals, all on ``core_clk``.
+
+=======================  ============  =========================================================
+signal                   from -> to    meaning
+=======================  ============  =========================================================
+``core_reset``           ctl -> all    synchronized core reset, active high
+``cfg_valid``            ctl -> ring   the core holds a configuration set
+``cfg_loading[15:0]``    ctl -> cov    loading of the held set
+``cfg_keep[15:0]``       ctl -> cov    keep value of the held set
+``stage_valid``          cov -> eig    the staging register holds a window
+``stage_matrix[719:0]``  cov -> eig    36 scaled terms, term t in bits 20t+19:20t, in the
+                                       order (0,0) (0,1) .. (0,7) (1,1) .. (7,7)
+``stage_take``           eig -> cov    one-cycle pulse, the engine loads the staging register
+``stage_vector[127:0]``  cov -> wgt    averaged vector, a[i] in bits 16i+15:16i
+``stage_first``          cov -> wgt    first depth of a line
+``stage_last``           cov -> wgt    last depth of a line
+``stage_zero``           cov -> wgt    the window's loaded trace is 0
+``stage_keep[15:0]``     cov -> wgt    keep value of the window's line
+``wgt_ready``            wgt -> eig    the weight unit can take a whole result stream
+``eig_valid``            eig -> wgt    eig_data carries the next word of the stream
+``eig_data[19:0]``       eig -> wgt    for k = 0..7: A[k][k], then V[0][k] .. V[7][k]
+``stat_sample``          wgt -> ctl    one-cycle pulse per output sample accepted at m_axis
+``stat_line``            wgt -> ctl    one-cycle pulse per sample with tlast accepted
+=======================  ============  =========================================================
+
+The weight unit copies the ``stage_`` side information on ``stage_take``. The
+engine starts a result stream only while ``wgt_ready`` is high, sends its 72
+words without waiting (``eig_valid`` may have gaps), and loads the next window
+only after the stream. The ring and the covariance unit share an internal
+interface of their own.
