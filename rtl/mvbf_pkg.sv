@@ -3,6 +3,10 @@ package mvbf_pkg;
   // rotation lanes, 2 or 3 (one lane misses the 4,096-cycle limit)
   localparam int LANES = 2;
 
+  // fixed latencies, input valid to output valid
+  localparam int ANGLE_LATENCY = 18;
+  localparam int LANE_LATENCY = 4;
+
   // number formats
   localparam int SAMPLE_W = 16;
   localparam int ENTRY_W = 20;
