@@ -307,3 +307,69 @@ engine starts a result stream only while ``wgt_ready`` is high, sends its 72
 words without waiting (``eig_valid`` may have gaps), and loads the next window
 only after the stream. The ring and the covariance unit share an internal
 interface of their own.
+
+Clocks and resets
+-----------------
+
+============  =========  ============================================================
+clock         period     registers
+============  =========  ============================================================
+core_clk      1.000 ns   everything but the APB registers, 25 times the 40 MHz
+                         front-end sample clock
+apb_pclk      10.0 ns    APB registers, the APB half of both crossings
+============  =========  ============================================================
+
+The two clocks are asynchronous. Configuration crosses from the APB domain to
+the core as a held snapshot behind a request and acknowledge handshake, and
+the status counters cross back the same way. Only the request and acknowledge
+bits pass through ``mvbf_sync``. The snapshot registers on the far side load
+with an enable that follows from the synchronized request, so the data is
+stable for at least two destination clock edges before it is taken.
+
+Each reset enters through ``mvbf_reset_sync``, whose output asserts and
+releases on the second clock edge after the port changes. In test mode
+(``scan_mode`` high) the port drives the reset directly. Every other flop has
+a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+reset. A clock gate is held open while its domain's reset is asserted, so a
+gated register still sees its reset. The port handshakes (``s_axis_tready``,
+``m_axis_tvalid``, ``apb_pready``) come from flops cleared by that reset, so
+they fall on a clock edge.
+
+In the ``shift`` mode both clocks are timed as one 10.0 ns tester clock and
+every port has 4.0 ns outside. Chains 0 to 6 are on ``core_clk`` and chain 7
+on ``apb_pclk``, and no chain crosses between them.
+
+Floorplan
+---------
+
+The die is a 5:1 rectangle whose long edges face the two neighbors, sized for
+46% utilization (cells and macros over core) by the trial netlist. With the
+plan's 11,000 um^2 of cells and macros this is a core of about 23,900 um^2, or
+about 345 x 69 um. The four SRAMs take 4,520 um^2 (two of 33.25 x 46.8 um and
+two of 16.72 x 42.0 um), and the tallest leaves about 22 um of rows above it.
+
+=========================  ======  ==========================================================
+zone, west to east         width   contents
+=========================  ======  ==========================================================
+control                    15 um   APB registers and synchronizers, under the west pins
+input and covariance       130 um  the four SRAMs flush with the south edge in face-to-face
+                                   pairs with 12 um channels between their pin edges, input
+                                   registers and MACs above them, under the ``s_axis_`` pins
+eigen engine               150 um  bank pairs in Brent and Luk order west to east, even
+                                   banks in the north rows and odd banks in the south rows,
+                                   lanes and angle unit in the middle band
+weight and output          50 um   weight unit and output register above the ``m_axis_`` pins
+=========================  ======  ==========================================================
+
+The SRAM pins are on one edge (M4), so ``u_ring0`` and ``u_win0`` are placed
+mirrored (MY) and face ``u_ring1`` and ``u_win1`` (R0) across their channels.
+The ``s_axis_`` pins spread over the input zone on M5 and the ``m_axis_`` pins
+over the output zone. APB, clock, reset and scan pins are on the west edge on
+M4 and M6. Signals route on M1 to M7. The grid has M1 and M2 rails and M5, M6
+and M7 straps, and the M7 straps are the block's supply pins, fed by the
+chip's M8 straps where they cross.
+
+The exchange moves every bank to the same or a neighboring bank pair. With
+four pairs over about 150 um, a move spans at most about 40 um, which is
+about 25 ps of wire at M4 and M5 with repeaters, next to about 80 ps of clock
+to output and 60 ps of mux and setup.
