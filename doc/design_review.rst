@@ -5,7 +5,8 @@ The plan was reviewed before design work began, by reviewers who had no part
 in it and were given only the requirements and the plan. They worked concrete
 cases through it by hand, recomputed its budgets and reported only faults that
 they could show. A second review of the same kind found four more cases (S1 to
-S4). Each row gives the failing case, its severity, the fix that the plan or
+S4). The overlapped step schedule of the eigen engine (A1) changed the plan
+after these reviews and was worked through in the same way. Each row gives the failing case, its severity, the fix that the plan or
 the specification now carries, and the test or run that covers it. Bench runs
 are named by their plusargs.
 
@@ -126,3 +127,15 @@ are named by their plusargs.
      - An APPLY register sends LOADING and KEEP as one set, and an APPLY
        during a crossing is kept pending.
      - bench ``test=config``
+   * - A1
+     - The overlapped schedule starts the next step's angles before the
+       current step ends. A pivot entry read before its row rotation is
+       final, or a lane result written to a bank after it has moved, gives a
+       wrong matrix with no visible error.
+     - high
+     - The lanes finish the next pivots' entries first, the pivot register
+       takes them at fixed phases derived for angle latency 18 and lane
+       latency 4, and a result in flight at the exchange is written to its
+       column's new bank.
+     - every bench run compares each output bit for bit with the model,
+       which runs the plan's step order

@@ -217,37 +217,59 @@ lines that have not yet left the covariance unit.
 Throughput
 ----------
 
-The eigen engine sets the rate. A step is the angle loop (22 cycles, the
-exchange included), 96 / LANES rotation cycles and a drain of about 4 cycles.
+The eigen engine sets the rate. The plan ran each step as the angle loop
+(22 cycles with the exchange), then 96 / LANES rotation cycles and a lane
+drain of about 4 cycles, which gave 2,998 cycles a sample at two lanes. The
+engine overlaps the angle loop with the rotations instead. Inside a step the
+lanes first finish the entries that become the next step's pivot blocks, and
+the pivot register reads them at their places before the exchange (bank 0
+entries 0 and 3 with bank 3 entry 3, bank 1 entries 1 and 5 with bank 5
+entry 5, bank 2 entries 2 and 7 with bank 7 entry 7, bank 4 entries 4 and 6
+with bank 6 entry 6). The next step's angles then run through the angle unit
+while the current step's other rotations go on. A step is therefore
+96 / LANES cycles when the angle loop fits inside it, and the angle loop
+bounds it otherwise. The last slots of each lane carry V pairs, and a result
+that is still in a lane at the exchange is written to the bank where its
+column has moved, so no drain is needed before the exchange.
 
-==============================================  ======  ======  ======
-work per output sample                          1 lane  2 lanes 3 lanes
-==============================================  ======  ======  ======
-load of the staged matrix and identity               8       8       8
-35 steps                                         4,270   2,590   2,030
-weight unit reading the banks                      400     400     400
-total, cycles                                    4,678   2,998   2,438
-==============================================  ======  ======  ======
+================================================  =======  =======  =======
+cycles per output sample                           1 lane  2 lanes  3 lanes
+================================================  =======  =======  =======
+step                                                   96       48       37
+35 steps                                            3,360    1,680    1,295
+final lane drain                                        4        4        4
+result stream to the weight unit                       72       72       72
+load of the next window                                 1        1        1
+total, from one load to the next                    3,437    1,757    1,372
+================================================  =======  =======  =======
 
-The acceptance limit is 4,096 cycles a sample in the sustained run, so LANES
-is 2 or 3. One lane misses the limit and is not a valid configuration. The
-covariance unit (about 450 cycles) and the ring work for the next sample
-overlap with the engine.
+The acceptance limit is 4,096 cycles a sample in the sustained run. LANES is
+chosen among 2 and 3 only, since the plan's rule of coming nearest 50,000
+placed cells would otherwise pick one lane, and the sizing decision must not
+rest on the overlap alone. Trial synthesis gave 33,700 cells for the engine
+at two lanes and 40,400 at three, so LANES is 2. The covariance unit (about
+450 cycles a window) and the weight unit overlap with the engine.
 
-Angle loop, from the write-back of a pivot entry to its cosine and sine at the
-lanes:
+The angle loop runs from the last write of a pivot entry to its cosine and
+sine in the registers that feed the lanes.
 
 =============================================  ======
 stage                                          cycles
 =============================================  ======
-exchange                                            1
-pivot registers                                     1
+pivot register                                      1
 difference, absolute value, doubling                1
 CORDIC vectoring, 16 iterations                     8
 halving and CORDIC rotation, 16 iterations          8
-rounding and distribution to both lanes             2
-total, against the bound of 22                     21
+rounding                                            1
+distribution register to both lanes                 1
+total                                              20
 =============================================  ======
+
+At two lanes the loop fits inside the 48-cycle step with room to spare. At
+three lanes it sets the 37-cycle step, so every stage added to the angle unit
+costs 35 cycles a sample there. The capture phases of the four pivots inside
+a step are constants of the engine that hold for an angle latency of 18 and a
+lane latency of 4, and they must be derived again if either changes.
 
 Units and their interfaces
 --------------------------
