@@ -78,9 +78,13 @@ cut it.
 Registers
 ---------
 
-APB transfers have no wait states while the APB domain is out of reset.
-``apb_pslverr`` is set for an unmapped address and for a write to a read-only
-register, and such a write changes nothing. Unused register bits read 0.
+The registers sit on a 32-bit APB slave with a registered response. While the
+APB domain is out of reset a transfer completes in its first access cycle (no
+wait states), and a write takes effect at the end of that cycle. Every bit of
+``apb_paddr`` is decoded, so an address that is not in the table, or is not
+word aligned, is unmapped. ``apb_pslverr`` is set for an unmapped address and
+for a write to a read-only register. Such a write changes nothing, and such a
+read returns 0. Unused register bits read 0 and ignore writes.
 
 =======  =========  ======  ===========  ============================================================
 offset   name       access  reset        description
@@ -89,43 +93,96 @@ offset   name       access  reset        description
 0x008    LOADING    RW      0x00000400   bits 15:0: diagonal loading as a fraction of 2^16 of trace/8
 0x00C    KEEP       RW      0x00000800   bits 15:0: keep threshold as a fraction of 2^16 of the largest
                                          eigenvalue
-0x010    APPLY      RW      0x00000000   write: send LOADING and KEEP to the core as one set.
-                                         read: bit 0 is 1 while an apply is pending
-0x014    STATUS     RO      0x00000000   bit 0: a crossing is pending or in progress.
+0x010    APPLY      RW      0x00000000   write (any value): send LOADING and KEEP to the core as one
+                                         set. read: bit 0 is 1 while such a write waits for its
+                                         crossing to start
+0x014    STATUS     RO      see below    bit 0: a crossing is pending or in progress.
                                          bit 1: the core holds a configuration set
 0x018    SAMPLES    RO      0x00000000   output samples accepted since the last core reset, modulo 2^32
 0x01C    LINES      RO      0x00000000   samples with tlast accepted since the last core reset, modulo 2^32
 =======  =========  ======  ===========  ============================================================
 
 Writes to LOADING and KEEP take effect in the core only through APPLY. A
-write to APPLY while a crossing is in progress is kept pending, and the
-crossing that follows carries the register values at its start, so a set is
-always sent whole. The release of either reset also starts one crossing of the
-register values. A line takes the set that the core holds when its first beat
-is accepted.
+crossing starts at the first ``apb_pclk`` edge at which an APPLY is pending and
+no crossing is in progress, and it carries the values that LOADING and KEEP
+hold just before that edge. An APPLY that completes while a crossing is in
+progress, or at the edge where one starts, is kept pending for the next
+crossing. A set is therefore always sent whole, and the values written last
+before a crossing starts are the ones that reach the core. For example,
+LOADING, APPLY, KEEP and APPLY written back to back give two crossings, the
+first with the new LOADING and the old KEEP, and the second with both new
+values. A write to LOADING or KEEP that completes at the edge where a crossing
+starts goes with the next crossing.
+
+The core holds the set at most 8 ``apb_pclk`` plus 12 ``core_clk`` cycles
+(92 ns) after the APPLY write completes, and at most 1 ``apb_pclk`` plus 4
+``core_clk`` cycles (14 ns) after it when no crossing was in progress. The
+release of either reset also starts one crossing of the register values. A
+line takes the set that the core holds when its first beat is accepted.
+
+STATUS bit 0 is set from an APPLY write, or from a reset of either domain,
+until the crossing that follows has returned to idle. Bit 1 follows
+``cfg_valid`` two or three ``apb_pclk`` cycles late. Until the crossing started
+by an APB reset's release has ended, STATUS therefore reads 0x1 or 0x3,
+depending on whether the core still holds a set.
 
 SAMPLES and LINES are copies of core counters that cross to the APB domain
-continuously. A read returns a value that was current at most one crossing
-time earlier.
+continuously. Outside a core reset, a read returns a count that was current at
+most 12 ``apb_pclk`` plus 8 ``core_clk`` cycles (128 ns) before the access.
+After an APB reset they read 0 until the first copy arrives, at most 7
+``apb_pclk`` plus 4 ``core_clk`` cycles after ``apb_presetn`` rises. During a
+core reset they keep the last count copied before it.
 
 Resets
 ------
 
 Both resets are active low and asynchronous at the port. Each enters its
-domain through a two-stage synchronizer that asserts and releases on a clock
-edge of its domain, so every output of the block changes only on a clock edge.
-The clock must run during a reset. ``scan_mode`` bypasses both synchronizers.
+domain through a two-stage synchronizer that asserts and releases the domain's
+reset at the second or third edge of its clock after the port changes, so
+every output of the block changes only on a clock edge. The clock must run
+during a reset. ``scan_mode`` bypasses both synchronizers.
 
 A core reset alone discards every line in progress, empties the ring, the
 engine and the output register, clears the SAMPLES and LINES counters and
 leaves the APB registers as they are. While it is asserted and until the core
 holds a configuration set, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
-After it, input beats are dropped until the next ``s_axis_tuser``.
+After it, input beats are dropped until the next ``s_axis_tuser``. Its release
+starts a crossing of the register values, and the core holds that set at most
+4 ``apb_pclk`` plus 7 ``core_clk`` cycles (47 ns) after ``core_rst_n`` rises.
 
 An APB reset alone returns the APB registers to their reset values and does
 not disturb the core, which keeps its set until the crossing started by the
-release delivers the reset values. ``apb_pready`` is low while the APB domain
-is in reset, so no transfer completes then.
+release delivers the reset values, at most 4 ``apb_pclk`` plus 4 ``core_clk``
+cycles (44 ns) after ``apb_presetn`` rises. ``apb_pready`` is low while the APB
+domain is in reset, so no transfer completes then. A transfer that completes
+before the synchronizer asserts the reset is carried out, and the reset then
+clears its register. A transfer held by the reset completes in the second
+cycle after the domain leaves it. When both resets are applied, the later
+release counts, and the core holds the reset values at most 4 ``apb_pclk``
+plus 7 ``core_clk`` cycles after it.
 
-Minimum reset lengths are derived in the control section of the specification
-from the synchronizers and handshakes that each reset must clear.
+Both ends of both crossings are held idle while either domain is in reset, as
+far as each end can see it. Each domain's synchronized reset reaches the other
+domain through a two-stage synchronizer for this, so a reset of one domain
+also clears the other domain's end of both handshakes, and the crossings
+restart from idle.
+
+Each reset must last until both ends of both handshakes, and every
+synchronizer between them, are idle. A synchronizer output follows its input
+within three edges of its clock, and the logic behind it acts at the next
+edge, so a step across the domains takes at most four periods of the
+receiving clock. With T_core and T_apb the clock periods, the core's
+synchronized reset rises at most 3 T_core after ``core_rst_n`` falls and falls
+at least T_core after it rises, so it lasts at least the port's low time less
+2 T_core. Within it the APB domain must see it (3 T_apb) and clear its request
+and acknowledge (T_apb), and the core's synchronizers of those signals must
+follow (3 T_core), 4 T_apb + 3 T_core in all. The APB reset is the mirror
+image with the clocks exchanged. The other core units clear at the first edge
+of the synchronized reset, which these lengths cover.
+
+=================  =====================  ===================
+reset              minimum low time       at nominal clocks
+=================  =====================  ===================
+``core_rst_n``     4 T_apb + 5 T_core     45 ns
+``apb_presetn``    5 T_apb + 4 T_core     54 ns
+=================  =====================  ===================
