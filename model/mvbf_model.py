@@ -51,8 +51,7 @@ class Counters:
     def clear(self):
         self.lane_saturations = 0
         self.scale_saturations = 0
-        self.cordic_wraps = 0
-        self.largest_bank = 0
+        self.largest_matrix = 0
 
 
 counters = Counters()
@@ -96,7 +95,7 @@ def wrap(v, w):
 def wrap_counted(v, w):
     result = wrap(v, w)
     if result != v:
-        counters.cordic_wraps += 1
+        raise OverflowError("CORDIC register of %d bits wraps on %d" % (w, v))
     return result
 
 
@@ -147,7 +146,6 @@ def lane(u, v, c, s):
         counters.lane_saturations += 1
     if v2 != second:
         counters.lane_saturations += 1
-    counters.largest_bank = max(counters.largest_bank, abs(u2), abs(v2))
     return u2, v2
 
 
@@ -197,6 +195,8 @@ def step(A, V):
         for j in range(SUBARRAY):
             A[p][j], A[q][j] = lane(A[p][j], A[q][j], c, s)
 
+    largest = max(abs(value) for row in A for value in row)
+    counters.largest_matrix = max(counters.largest_matrix, largest)
     return exchange(A, V)
 
 
@@ -362,7 +362,10 @@ def check_convergence(windows, rng):
 def check_saturation(name, depths, loading, keep):
     counters.clear()
     beamform_line(depths, loading, keep)
-    return name, counters.lane_saturations, counters.scale_saturations, counters.largest_bank
+    return name, counters.lane_saturations, counters.scale_saturations, counters.largest_matrix
+
+
+check_permutation()
 
 
 def main(argv):
@@ -373,7 +376,6 @@ def main(argv):
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args(argv)
 
-    check_permutation()
     print("permutation P = %s: order 7, every pair meets once a sweep" % P)
 
     rng = random.Random(args.seed)
@@ -400,19 +402,19 @@ def main(argv):
     for value in (32767, -32768, 1000, 181, 7):
         cases.append(("coherent echo %d, loading 0x%04x" % (value, LOADING_RESET),
                       [echo_depth(value)] * 9, LOADING_RESET))
+    # trace after scaling within 8 LSB of 2^19, eigenvalue equal to the trace
+    cases.append(("coherent echo 24715, loading 0", [echo_depth(24715)] * 9, 0))
+    cases.append(("coherent echo 181, loading 0", [echo_depth(181)] * 9, 0))
     for sigma in (1000, 4000, 12000):
         for loading in (LOADING_RESET, 3277):
             cases.append(("noise sigma %d, loading 0x%04x" % (sigma, loading),
                           [noise_depth(rng, sigma) for _ in range(9)], loading))
     for name, line, loading in cases:
         _, lane_sat, scale_sat, largest = check_saturation(name, line, loading, KEEP_RESET)
-        print("R1: %-36s lane saturations %d, scale saturations %d, largest |bank| %d"
+        print("R1: %-40s lane saturations %d, scale saturations %d, largest |A| %d"
               % (name, lane_sat, scale_sat, largest))
         if lane_sat or scale_sat:
             failed = True
-    print("CORDIC register wraps over all checks: %d" % counters.cordic_wraps)
-    if counters.cordic_wraps:
-        failed = True
 
     print("MODEL CHECK %s" % ("FAIL" if failed else "PASS"))
     return 1 if failed else 0

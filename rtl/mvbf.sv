@@ -60,7 +60,15 @@ module mvbf (
   assign scan_out = 8'h00;
 
   // ring to covariance unit
-  // (defined with the ring and covariance units)
+  logic [6:0]   ring_head;
+  logic [6:0]   ring_tail;
+  logic         ring_read;
+  logic [5:0]   ring_read_slot;
+  logic [511:0] ring_data;
+  logic         line_accept;
+  logic         line_start;
+  logic         line_end;
+  logic         line_queue_full;
 
   mvbf_ctl u_ctl (
     .core_clk(core_clk),
@@ -94,8 +102,17 @@ module mvbf (
     .s_axis_tready(s_axis_tready),
     .s_axis_tuser(s_axis_tuser),
     .s_axis_tlast(s_axis_tlast),
-    .cfg_valid(cfg_valid)
+    .cfg_valid(cfg_valid),
     // ring to covariance unit
+    .ring_head(ring_head),
+    .ring_tail(ring_tail),
+    .ring_read(ring_read),
+    .ring_read_slot(ring_read_slot),
+    .ring_data(ring_data),
+    .line_accept(line_accept),
+    .line_start(line_start),
+    .line_end(line_end),
+    .line_queue_full(line_queue_full)
   );
 
   mvbf_cov u_cov (
@@ -105,6 +122,15 @@ module mvbf (
     .cfg_loading(cfg_loading),
     .cfg_keep(cfg_keep),
     // ring to covariance unit
+    .ring_head(ring_head),
+    .ring_tail(ring_tail),
+    .ring_read(ring_read),
+    .ring_read_slot(ring_read_slot),
+    .ring_data(ring_data),
+    .line_accept(line_accept),
+    .line_start(line_start),
+    .line_end(line_end),
+    .line_queue_full(line_queue_full),
     .stage_valid(stage_valid),
     .stage_matrix(stage_matrix),
     .stage_take(stage_take),

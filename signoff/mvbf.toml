@@ -2,7 +2,7 @@ include = "signoff/mvbf.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/mvbf/base/1_synth.v"
+synth = "build/flow/results/asap7/mvbf/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/mvbf/base/6_final.odb"
 gds = "build/flow/results/asap7/mvbf/base/6_final.gds"
 
@@ -21,3 +21,9 @@ sdc = ["flow/mvbf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/mvbf_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"

@@ -1,0 +1,111 @@
+# Silicate-MVBF build
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_WORK := $(ROOT)/build/flow
+VARIANT ?= base
+RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
+
+# Flow settings that the platform would overwrite, and the machine share.
+# DFFHQx4 has no scan twin, flops stay LVT, and the LVT SDFH flops stay free
+# so that repair can size the scan flops that replace the plain ones.
+NUM_CORES := 4
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDF*_ASAP7_75t_SL ICG* DFFHQx4_* DFF*_ASAP7_75t_SL
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(RTL)"
+
+RESULTS := $(FLOW_WORK)/results/asap7/mvbf/$(VARIANT)
+REPORTS := $(FLOW_WORK)/reports/asap7/mvbf/$(VARIANT)
+STAMPS := $(FLOW_WORK)/stamps/$(VARIANT)
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+
+# Each stage is keyed by the content of its inputs and the key of the stage
+# before it, so a stage is redone exactly when something it reads changed.
+comma := ,
+stage_key = $(shell cd $(ROOT) && sh scripts/stage_key.sh '$(1)' '$(2)' $(3))
+SYNTH_KEY := $(call stage_key,$(NUM_CORES) $(DONT_USE),design$(comma)synthesis,$(RTL))
+FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),floorplan,flow/mvbf_flow.sdc flow/mvbf_func.sdc flow/floorplan.tcl flow/zones.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl)
+GPLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),placement,flow/scan_stitch.tcl flow/supplies.tcl)
+PLACE_KEY := $(call stage_key,$(GPLACE_KEY),placement,)
+CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/post_cts.tcl)
+
+# A stage clears its own stamp and those of every stage after it.
+STAGES := synth floorplan gplace place cts
+define restart
+	mkdir -p $(STAMPS)
+	cd $(STAMPS) && rm -f $(foreach s,$(wordlist $(1),9,$(STAGES)),$(s)-*)
+endef
+
+.PHONY: synth floorplan gplace place cts ci-place early check-floorplan test-check-floorplan clean-flow
+
+synth: $(STAMPS)/synth-$(SYNTH_KEY)
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+gplace: $(STAMPS)/gplace-$(GPLACE_KEY)
+place: $(STAMPS)/place-$(PLACE_KEY)
+cts: $(STAMPS)/cts-$(CTS_KEY)
+
+$(STAMPS)/synth-$(SYNTH_KEY):
+	$(call restart,1)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+$(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
+	$(call restart,2)
+	cp flow/mvbf_flow.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/gplace-$(GPLACE_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+	$(call restart,3)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Timing repair after detailed placement, whose result the clock tree
+# starts from.
+$(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/gplace-$(GPLACE_KEY)
+	$(call restart,4)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	touch $@
+
+$(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
+	$(call restart,5)
+	$(ORFS) do-cts
+	touch $@
+
+# CI: the flow through global placement and its checks
+SLOW_LIBS := $(filter-out %FAKE.lib,$(wildcard $(foreach vt,LVT SLVT,\
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+PLACED ?= $(RESULTS)/3_place.odb
+
+CHECK_PLACE = LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+    MVBF_FUNC_SDC=$(ROOT)/flow/mvbf_func.sdc $(OPENROAD) scripts/check_place.tcl
+
+# Shift holds every clock gate's SE at 1, which OpenSTA reads as a stopped
+# clock, so its unconstrained endpoints are left to 'make early'.
+ci-place: gplace
+	PLACED_ODB=$(RESULTS)/2_floorplan.odb SDC= ENDPOINTS=0 GRID=1 $(CHECK_PLACE)
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SDC=flow/mvbf_flow.sdc ENDPOINTS=1 GRID=0 $(CHECK_PLACE)
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SDC=flow/mvbf_func.sdc ENDPOINTS=1 GRID=0 $(CHECK_PLACE)
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SDC=flow/mvbf_shift.sdc ENDPOINTS=0 GRID=0 $(CHECK_PLACE)
+	$(MAKE) --no-print-directory check-floorplan test-check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb LEGAL=0
+
+early: gplace
+	signoff run signoff/mvbf.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb \
+	    --out build/flow/signoff-early
+
+LEGAL ?= 1
+
+check-floorplan:
+	PLACED_ODB=$(PLACED) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb SETTINGS=flow/config.mk LEGAL=$(LEGAL) \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+test-check-floorplan:
+	LEGAL=$(LEGAL) sh scripts/test_check_floorplan.sh $(PLACED) $(RESULTS)/2_floorplan.odb
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results/asap7/mvbf/$(VARIANT) $(FLOW_WORK)/logs/asap7/mvbf/$(VARIANT) \
+	    $(FLOW_WORK)/reports/asap7/mvbf/$(VARIANT) $(FLOW_WORK)/objects/asap7/mvbf/$(VARIANT) $(STAMPS)

@@ -1,0 +1,67 @@
+# Silicate-MVBF on ORFS, ASAP7
+
+# design
+MVBF_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export MVBF_ROOT
+
+export DESIGN_NAME = mvbf
+export DESIGN_NICKNAME = mvbf
+export PLATFORM = asap7
+
+export VERILOG_FILES ?= $(sort $(wildcard $(MVBF_ROOT)/rtl/*.sv))
+export SDC_FILE = $(MVBF_ROOT)/flow/mvbf_flow.sdc
+export MVBF_FLOW_SDC = $(MVBF_ROOT)/flow/mvbf_flow.sdc
+export MVBF_FUNC_SDC = $(MVBF_ROOT)/flow/mvbf_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# LVT comes first, so flops, clock gates and clock buffers are LVT. SLVT is
+# for the repair of the angle unit and the lanes.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# floorplan
+export MVBF_UTILIZATION = 46
+export MVBF_ASPECT = 5
+# A margin of 2.16 um puts the south core edge on the M4 track grid and on
+# the rows, so the SRAMs sit flush with it and their pins stay on track.
+export MVBF_CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(MVBF_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(MVBF_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(MVBF_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MVBF_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.512
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(MVBF_ROOT)/flow/pdn.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(MVBF_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(MVBF_ROOT)/flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(MVBF_ROOT)/flow/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MVBF_ROOT)/flow/supplies.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MVBF_ROOT)/flow/post_cts.tcl

@@ -1,0 +1,53 @@
+# Silicate-MVBF scan shift mode (times in ps, loads in fF)
+
+# clocks
+# The tester drives both clocks from one 100 MHz timing with the same edges,
+# so the two domains are timed together here. No chain crosses between them.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+set_clock_uncertainty -setup 300 [get_clocks {core_clk apb_pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_pclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# test controls
+# Test mode takes both resets straight from their ports.
+set_case_analysis 1 [get_ports scan_mode]
+# Every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so they get twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+
+source /opt/signoff/sdc.tcl
+
+# core_clk ports
+# The tester drives the reset like any other input in this mode.
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_tready core_rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# apb_pclk ports
+set apb_outside [at_mean_arrival apb_pclk]
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_presetn scan_in[7]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs

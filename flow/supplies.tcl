@@ -1,0 +1,2 @@
+# Cells that repair and buffering added join the supplies.
+global_connect
