@@ -30,28 +30,33 @@ module mvbf_wgt_out (
   logic port_first;
   logic port_last;
 
+  logic port_valid;
   logic accept;
   logic port_source;
   logic port_idle_load;
 
+  // The valid flop clears one edge after the reset asserts, so the reset
+  // also masks the port in that first cycle.
+  assign m_axis_tvalid = port_valid & ~reset;
+
   assign in_ready = ~skid_valid;
   assign accept = in_valid & ~skid_valid;
   assign port_source = skid_valid | accept;
-  assign port_idle_load = (~m_axis_tvalid & port_source) | reset;
+  assign port_idle_load = (~port_valid & port_source) | reset;
 
   // handshake flags
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_axis_tvalid <= 1'b0;
+      port_valid <= 1'b0;
       skid_valid <= 1'b0;
       stat_sample <= 1'b0;
       stat_line <= 1'b0;
     end else begin
-      m_axis_tvalid <= (m_axis_tvalid & ~m_axis_tready) | port_source;
-      skid_valid <= port_source & m_axis_tvalid & ~m_axis_tready;
-      stat_sample <= m_axis_tvalid & m_axis_tready;
-      stat_line <= m_axis_tvalid & m_axis_tready & port_last;
+      port_valid <= (port_valid & ~m_axis_tready) | port_source;
+      skid_valid <= port_source & port_valid & ~m_axis_tready;
+      stat_sample <= port_valid & m_axis_tready;
+      stat_line <= port_valid & m_axis_tready & port_last;
     end
   end
 
