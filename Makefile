@@ -36,7 +36,7 @@ define restart
 	cd $(STAMPS) && rm -f $(foreach s,$(wordlist $(1),9,$(STAGES)),$(s)-*)
 endef
 
-.PHONY: synth floorplan gplace place cts ci-place early check-floorplan test-check-floorplan clean-flow
+.PHONY: synth floorplan gplace place cts ci-place early check-floorplan test-check-floorplan report-place image clean-flow
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
@@ -79,6 +79,8 @@ SLOW_LIBS := $(filter-out %FAKE.lib,$(wildcard $(foreach vt,LVT SLVT,\
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+FAST_LIBS := $(subst _SS_,_FF_,$(filter-out %fakeram7_64x256.lib %fakeram_256x64.lib,$(SLOW_LIBS))) \
+    $(filter %fakeram7_64x256.lib %fakeram_256x64.lib,$(SLOW_LIBS))
 PLACED ?= $(RESULTS)/3_place.odb
 
 CHECK_PLACE = LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -105,6 +107,18 @@ check-floorplan:
 
 test-check-floorplan:
 	LEGAL=$(LEGAL) sh scripts/test_check_floorplan.sh $(PLACED) $(RESULTS)/2_floorplan.odb
+
+# timing by unit, the exchange and the angle unit at placement
+report-place:
+	PLACED_ODB=$(PLACED) SDC=flow/mvbf_func.sdc LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MVBF_FUNC_SDC=$(ROOT)/flow/mvbf_func.sdc \
+	    $(OPENROAD) scripts/report_place.tcl | tee $(REPORTS)/place_by_unit.rpt
+
+# placement picture under a virtual display
+image:
+	ODB=$(PLACED) IMAGE=$(IMAGE) xvfb-run -a openroad -no_init -gui scripts/layout_image.tcl
+
+IMAGE ?= runs/mvbf_place.png
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/mvbf/$(VARIANT) $(FLOW_WORK)/logs/asap7/mvbf/$(VARIANT) \

@@ -60,7 +60,10 @@ export POST_DETAIL_PLACE_TCL = $(MVBF_ROOT)/flow/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MVBF_ROOT)/flow/supplies.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Global routing of the placed block showed no overflow at 17% of the
+# tracks, while the routability loop spent 24 minutes on a RUDY target that
+# it could not reach, so placement runs without it.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

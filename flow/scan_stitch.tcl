@@ -1,11 +1,14 @@
 # Scan chains stitched by location after global placement
 
-# Chains 0 to 6 take the core_clk flops in seven bands west to east, and
-# chain 7 takes the apb_pclk flops. A chain snakes through its band in
-# strips and never ends on the first stage of a synchronizer.
+# Chains 0 to 6 take the core_clk flops in seven horizontal bands, south to
+# north, and chain 7 takes the apb_pclk flops. Every scan port is on the west
+# edge, and the func mode gives scan_out the same 400 ps as any other port, so
+# each chain runs east along the north half of its band and back west along
+# the south half, snaking through columns on the way, and ends near its pin.
+# No chain ends on the first stage of a synchronizer.
 set block [ord::get_db_block]
 set core_chains 7
-set strip_height [ord::microns_to_dbu 2.7]
+set column_width [ord::microns_to_dbu 3.0]
 
 # clock port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {
@@ -40,19 +43,34 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# flops of one band in strips of alternating direction
-proc snake {flops strip} {
+# Flops of one half band in columns, west to east or back, alternating
+# south and north inside each column.
+proc snake {flops column westward} {
     set keyed {}
     foreach inst $flops {
         lassign [center $inst] x y
-        set row [expr {$y / $strip}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        set index [expr {$x / $column}]
+        if {$westward} { set index [expr {-$index}] }
+        lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $inst]
     }
     set ordered {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $item 2]
     }
     return $ordered
+}
+
+# a band out along its north half and back along its south half
+proc loop {flops column} {
+    set keyed {}
+    foreach inst $flops { lappend keyed [list [lindex [center $inst] 1] $inst] }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set south {}
+    set north {}
+    foreach item [lrange $keyed 0 [expr {$half - 1}]] { lappend south [lindex $item 1] }
+    foreach item [lrange $keyed $half end] { lappend north [lindex $item 1] }
+    concat [snake $north $column 0] [snake $south $column 1]
 }
 
 # The net that a port reaches inside, past the buffer that the flow put there.
@@ -104,10 +122,10 @@ foreach inst [$block getInsts] {
     dict lappend flops $port $inst
 }
 
-# chains, west to east
+# chains, south to north
 set core_flops {}
 foreach inst [dict get $flops core_clk] {
-    lappend core_flops [list [lindex [center $inst] 0] $inst]
+    lappend core_flops [list [lindex [center $inst] 1] $inst]
 }
 set core_flops [lsort -integer -index 0 $core_flops]
 set total [llength $core_flops]
@@ -117,9 +135,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
     set band {}
     foreach item [lrange $core_flops $first $last] { lappend band [lindex $item 1] }
-    lappend chains [snake $band $strip_height]
+    lappend chains [loop $band $column_width]
 }
-lappend chains [snake [dict get $flops apb_pclk] $strip_height]
+lappend chains [loop [dict get $flops apb_pclk] $column_width]
 
 # stitching
 set dead_nets {}

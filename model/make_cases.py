@@ -57,6 +57,11 @@ def offset_line(depths, amplitude, offset):
             for _ in range(depths)]
 
 
+def single_channel_line(values):
+    # only channel 0: the window's one diagonal entry holds the whole trace
+    return [[value] + [0] * (model.CHANNELS - 1) for value in values]
+
+
 def ramp_line(rng, depths):
     # channel power falls along the aperture, so every first pivot has a_pp > a_qq
     return [[clip(rng.gauss(0, 16000.0 * 0.94 ** c)) for c in range(model.CHANNELS)]
@@ -124,6 +129,8 @@ def case_cases(rng):
         alternating_line(1, 20000),      # 6
         random_line(rng, 2, 40),         # 7
         offset_line(1, 20000, 10),       # 8
+        # window power 2^31 - 1, so the scaled diagonal rounds up to 2^19
+        single_channel_line([32767, -32767, 362, -5]),  # 9
     ]
 
     # the lines do what they are for
@@ -131,6 +138,9 @@ def case_cases(rng):
     for loading, keep in sets[:2]:
         assert model.beamform_line(lines[6], loading, keep) == [0]
         assert abs(model.beamform_line(lines[8], loading, keep)[0]) >= top
+    model.counters.clear()
+    model.beamform_line(lines[9], 0, model.KEEP_RESET)
+    assert model.counters.scale_saturations == len(lines[9])
     for window in model.window_sums([model.covariance(d) for d in lines[7]]):
         trace = sum(window[model.TERM_INDEX[(i, i)]] for i in range(model.SUBARRAY))
         assert (trace + 8 * model.rne(trace * model.LOADING_RESET, 19)).bit_length() <= 19

@@ -1,7 +1,9 @@
 # Timing by unit, the exchange and the angle unit on a placed database
-# openroad -exit scripts/report_place.tcl, with PLACED_ODB, SDC, LIBS and PLATFORM_DIR set
+# openroad -exit scripts/report_place.tcl, with PLACED_ODB, SDC, LIBS, FAST_LIBS and PLATFORM_DIR set
 
-foreach lib $::env(LIBS) { read_liberty $lib }
+define_corners slow fast
+foreach lib $::env(LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(PLACED_ODB)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -9,7 +11,9 @@ estimate_parasitics -placement
 
 report_tns
 report_wns
-report_worst_slack -min
+report_worst_slack -max -corner slow
+report_worst_slack -min -corner slow
+report_worst_slack -min -corner fast
 report_design_area
 
 # cells and threshold voltages, taps aside
@@ -57,4 +61,5 @@ report_checks -from $angle -to $angle -format full_clock_expanded -fields {fanou
 
 puts "\n== worst paths"
 report_checks -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -group_path_count 3 -endpoint_path_count 1 -path_group core_clk -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1

@@ -26,10 +26,11 @@ module mvbf_tb;
   localparam int COPY_BOUND_APB = 12;
   localparam int COPY_BOUND_CORE = 8;
 
-  // A reset synchronizer changes its output on the second edge after the
-  // port. From then on no port may complete a transfer, so the handshakes
-  // must be low before the third edge. On release the flops are still
-  // cleared at the second edge, so they stay low before the third one too.
+  // In simulation a reset synchronizer changes its output on the second edge
+  // after the port. No port may complete a transfer while the logic behind
+  // it is in reset, so the handshakes must be low before the third edge. On
+  // release the flops are still cleared at the second edge, so they stay low
+  // before the third one too.
   localparam int RESET_EDGES = 2;
   localparam int RELEASE_EDGES = 3;
 
@@ -509,7 +510,7 @@ module mvbf_tb;
         out_stretch = out_stretch - 1;
         m_axis_tready <= out_stretch_level;
       end else if (random_range(0, 99999) < out_long_per_100k) begin
-        out_stretch = random_range(1000, 6000);
+        out_stretch = random_range(2000, 6000);
         out_stretch_level = 1'b0;
         m_axis_tready <= 1'b0;
       end else begin
@@ -902,7 +903,7 @@ module mvbf_tb;
   task automatic test_lines();
     power_on(1'b0, core_reset_min + 3, apb_reset_ns + 20.0);
     out_mode = OUT_RANDOM;
-    out_long_per_100k = 5;
+    out_long_per_100k = 12;
     input_gap_percent = 40;
     for (int n = 0; n < line_count; n++) begin
       if (random_range(0, 2) == 0)
@@ -959,7 +960,8 @@ module mvbf_tb;
 
   // coherent echo, noise, a_pp > a_qq, a tiny line (block shift up) and a
   // saturated output at the reset values; all-zero, full-scale constant,
-  // zero D and saturation the other way at zero loading; then keep 0
+  // zero D, saturation the other way and a saturated scaled entry at zero
+  // loading; then keep 0
   task automatic test_cases();
     power_on(1'b0, core_reset_min, apb_reset_ns);
     out_mode = OUT_READY;
@@ -977,6 +979,7 @@ module mvbf_tb;
     void'(send_line(5));
     void'(send_line(6));
     void'(send_line(8));
+    void'(send_line(9));
     wait_drained(10);
     write_set(2);
     apply();
@@ -1062,6 +1065,19 @@ module mvbf_tb;
     wait_drained();
     apb_check(ADDR_LOADING, {16'h0, set_loading[2]});
     apb_check(ADDR_KEEP, {16'h0, set_keep[2]});
+    check_counters();
+
+    // minimum resets at random points of the covariance and engine work
+    out_mode = OUT_READY;
+    repeat (16) begin
+      cut = send_line(random_range(0, line_count - 1));
+      wait_started(cut);
+      wait_core_cycles(random_range(0, 1200));
+      core_reset_fall();
+      core_reset_rise(core_reset_min);
+    end
+    void'(send_line(1));
+    wait_drained();
     check_counters();
     report_lines(first);
   endtask
@@ -1298,6 +1314,7 @@ module mvbf_tb;
   initial begin : main
     longint limit_ns;
     $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sweep=%s", sweep_kind));
@@ -1308,11 +1325,11 @@ module mvbf_tb;
     void'($value$plusargs("core_reset_ns=%f", core_reset_ns));
     void'($value$plusargs("apb_reset_ns=%f", apb_reset_ns));
     core_reset_min = int'($ceil(core_reset_ns / core_period));
-    $display("minimum resets: core %0d cycles, APB %0.1f ns", core_reset_min, apb_reset_ns);
     random_state = 32'h9E37_79B9 ^ seed;
     if (sweep_step < 1)
       sweep_step = 1;
     $display("mvbf_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    $display("minimum resets: core %0d cycles, APB %0.1f ns", core_reset_min, apb_reset_ns);
 
     if (test_name == "reset")
       load_case({"reset_", reset_domain});
@@ -1320,7 +1337,7 @@ module mvbf_tb;
       load_case(test_name);
     limit_ns = 64'd20000 + 64'd6000 * depth_count * (set_count + 2);
     if (test_name == "reset_sweep")
-      limit_ns = 64'd2000000;
+      limit_ns = 64'd1000000;
     fork
       begin
         #(limit_ns * 1.0);
