@@ -123,3 +123,12 @@ IMAGE ?= runs/mvbf_place.png
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/mvbf/$(VARIANT) $(FLOW_WORK)/logs/asap7/mvbf/$(VARIANT) \
 	    $(FLOW_WORK)/reports/asap7/mvbf/$(VARIANT) $(FLOW_WORK)/objects/asap7/mvbf/$(VARIANT) $(STAMPS)
+
+# CI: the function checks by signoff, then the flow through global placement
+# with its checks and the early sign-off run on the placed database
+.PHONY: ci ci-function
+ci: ci-function ci-place early
+
+ci-function:
+	signoff lock
+	signoff run signoff/mvbf.toml -j 12 --only lock,design,bench,coverage,mutants --out build/ci/function

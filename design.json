@@ -71,7 +71,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=lines +seed=1",
+      "+test=lines +seed=5",
       "+test=config +seed=2",
       "+test=cases",
       "+test=reset +domain=core +seed=3",

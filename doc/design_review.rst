@@ -27,7 +27,8 @@ are named by their plusargs.
      - The block shift puts the trace after loading in [2^18, 2^19), which
        bounds every entry and eigenvalue below 2^19.
      - bench ``test=cases`` (coherent echo and noise against the model);
-       model check that no bank value saturates
+       ``model/mvbf_model.py --check`` finds no saturation on them (largest
+       entry 524,217 at zero loading, 70 below the limit)
    * - R2
      - a_pp = 300,000, a_qq = 200,000, a_pq = 10,000 gives a rotation of
        84.3 degrees instead of -5.7, which nearly swaps the columns and
@@ -35,8 +36,9 @@ are named by their plusargs.
      - high
      - The angle unit vectors on (|a_qq - a_pp|, sign(a_qq - a_pp) 2 a_pq),
        so |theta| is at most pi/4.
-     - model off-diagonal norm on random windows; bench ``test=cases``
-       (a_pp > a_qq)
+     - ``model/mvbf_model.py --check`` (off-diagonal norm after five sweeps
+       at most 9.8e-5 of the total on 200 random windows); bench
+       ``test=cases`` (a_pp > a_qq)
    * - R3
      - At full input rate line n+1 starts while about 60 depths of line n
        are still in the ring, so those outputs would use line n+1's
@@ -67,7 +69,9 @@ are named by their plusargs.
        reset forces the port handshakes low, and after a core reset beats are
        dropped until the next ``s_axis_tuser``.
      - bench ``test=reset`` (each reset alone in mid-traffic with the
-       output stalled, first-cycle access after each reset)
+       output stalled, first-cycle access after each reset) and
+       ``test=reset_sweep`` (minimum-length resets in every cycle of a
+       crossing)
    * - R6
      - After an APB reset alone no crossing starts, so the core keeps old
        values. After a core reset alone the core loses its copy while the
@@ -75,7 +79,7 @@ are named by their plusargs.
      - medium
      - The release of either reset starts one crossing, and
        ``s_axis_tready`` stays low until the core holds a set.
-     - bench ``test=reset``
+     - bench ``test=reset`` and ``test=reset_sweep``
    * - R7
      - Two chained CORDIC iterations take about 965 ps at SS in LVT with
        setup, uncertainty and OCV, before any wire.

@@ -349,13 +349,15 @@ with an enable that follows from the synchronized request, so the data is
 stable for at least two destination clock edges before it is taken.
 
 Each reset enters through ``mvbf_reset_sync``, whose output asserts and
-releases on the second clock edge after the port changes. In test mode
+releases on the second or third clock edge after the port changes. In test mode
 (``scan_mode`` high) the port drives the reset directly. Every other flop has
 a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 reset. A clock gate is held open while its domain's reset is asserted, so a
 gated register still sees its reset. The port handshakes (``s_axis_tready``,
-``m_axis_tvalid``, ``apb_pready``) come from flops cleared by that reset, so
-they fall on a clock edge.
+``m_axis_tvalid``, ``apb_pready``) are a flop ANDed with the inverted
+synchronized reset. They therefore fall at the clock edge where the reset
+asserts, not one edge later, and no transfer completes while the logic behind
+the port is in reset.
 
 In the ``shift`` mode both clocks are timed as one 10.0 ns tester clock and
 every port has 4.0 ns outside. Chains 0 to 6 are on ``core_clk`` and chain 7
