@@ -11,9 +11,11 @@ estimate_parasitics -placement
 
 report_tns
 report_wns
-report_worst_slack -max -corner slow
-report_worst_slack -min -corner slow
-report_worst_slack -min -corner fast
+report_worst_slack -max
+foreach corner {slow fast} {
+    puts "== hold, $corner"
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 1
+}
 report_design_area
 
 # cells and threshold voltages, taps aside
@@ -52,7 +54,7 @@ foreach {unit pattern} $units {
 # the exchange, bank flop to bank flop
 set banks [get_cells u_eig.g_bank*]
 puts "\n== exchange, bank to bank"
-report_checks -from $banks -to $banks -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -from $banks -to $banks -format full_clock_expanded -fields {input_pins fanout cap slew} -digits 1
 
 # the angle unit, register to register inside it
 set angle [get_cells u_eig.u_pivot.u_angle.*]

@@ -27,3 +27,30 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset port enters its own domain only through its mvbf_reset_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.u_config_send.request", "u_ctl.u_config_receive.acknowledge", "u_ctl.u_status_send.request", "u_ctl.u_status_receive.acknowledge", "u_ctl.cfg_valid", "u_ctl.u_core_reset_sync.stage", "u_ctl.u_apb_reset_sync.stage"]
+reason = "four-phase request and acknowledge of the configuration and status crossings, the core's set-held flag for STATUS bit 1, and each domain's synchronized reset passed to the other domain, each one flop into its own two-stage mvbf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.u_config_send.data"]
+reason = "LOADING and KEEP snapshot, loaded only when a crossing starts; the core copy loads through a clock gate whose enable follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.u_status_send.data"]
+reason = "counter snapshot, loaded only when a status crossing starts; the APB copy loads through a clock gate whose enable follows the synchronized request"
