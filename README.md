@@ -11,6 +11,10 @@ one 24-bit sample a depth on a 32-bit AXI4-Stream port. Registers are on a
 
 ![placed layout](runs/layout.png)
 
+Placement run 4 (414 x 83 um), with the registers of each unit highlighted:
+the four SRAMs at the south edge on the west, the bank block in the middle
+and the weight unit on the east.
+
 ## Targets and results
 
 The block is not signed off. It has been placed, with scan chains, but not
