@@ -15,7 +15,7 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 2      placement, repaired     +2.2        0        +10.3 / n.r.       0         n.r.   14,817 um2
 3      placement, repaired     +1.4        0        +13.0 / n.r.       0         n.r.   14,860 um2
 4      placement, repaired     +19.3       0        +12.0 / +0.9       0         n.r.   14,778 um2
-5      placement, repaired     see below
+5      global placement        stopped (GPL-0304, see place-05)
 =====  ======================  ==========  =======  =================  ========  =====  ============
 
 n.r. is not run. Run 1 tried the scripts on the units of that afternoon and
