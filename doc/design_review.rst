@@ -34,8 +34,8 @@ are named by their plusargs.
        84.3 degrees instead of -5.7, which nearly swaps the columns and
        leaves much of the norm off the diagonal after five sweeps.
      - high
-     - The angle unit vectors on (|a_qq - a_pp|, sign(a_qq - a_pp) 2 a_pq),
-       so |theta| is at most pi/4.
+     - The angle unit vectors on (abs(a_qq - a_pp), sign(a_qq - a_pp) 2 a_pq),
+       so abs(theta) is at most pi/4.
      - ``model/mvbf_model.py --check`` (off-diagonal norm after five sweeps
        at most 9.8e-5 of the total on 200 random windows); bench
        ``test=cases`` (a_pp > a_qq)

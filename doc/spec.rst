@@ -78,7 +78,7 @@ therefore gives N outputs, and its first and last four windows are shorter.
 Diagonal loading and block scaling
 ----------------------------------
 
-With ``loading`` the line's 16-bit loading value (a fraction of 2^16):
+With ``loading`` the line's 16-bit loading value (a fraction of 2^16)::
 
     T  = sum over i of S(i, i)
     L  = rne(T * loading, 19)          (loading/2^16 of trace/8)
@@ -141,22 +141,22 @@ Angle unit
 ----------
 
 The angle unit takes (a_pp, a_qp, a_qq) and returns the Q1.14 cosine and sine
-of theta, where tan(2 theta) = 2 a_qp / (a_qq - a_pp) and |theta| <= pi/4. It
-vectors on (|a_qq - a_pp|, sign(a_qq - a_pp) 2 a_qp), whose x is never
+of theta, where tan(2 theta) = 2 a_qp / (a_qq - a_pp) and abs(theta) <= pi/4. It
+vectors on (abs(a_qq - a_pp), sign(a_qq - a_pp) 2 a_qp), whose x is never
 negative, halves the angle and rotates. Here sign(0) is +1.
 
 Vectoring, 16 iterations on signed 26-bit X and Y and signed 19-bit Z (units
-of 2^-16 rad):
+of 2^-16 rad)::
 
     d  = a_qq - a_pp
-    X0 = 4 |d|,  Y0 = 8 a_qp if d >= 0 else -8 a_qp,  Z0 = 0
+    X0 = 4 abs(d),  Y0 = 8 a_qp if d >= 0 else -8 a_qp,  Z0 = 0
     for i = 0..15:
         if Y >= 0: X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + ATAN_V[i]
         else:      X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - ATAN_V[i]
 
 Rotation, 16 iterations on signed 21-bit X and Y (units of 2^-18) and signed
 19-bit Z. The final vectoring Z, read in units of 2^-17 rad, is theta, so the
-halving costs nothing:
+halving costs nothing::
 
     X0 = 159188 (round(2^18 / 1.6467602578654548)),  Y0 = 0,  Z0 = theta
     for i = 0..15:
@@ -167,7 +167,7 @@ halving costs nothing:
 If a_qp is 0 the result is exactly c = 16384 and s = 0, and the iterations
 are not used. This keeps a diagonal block (and the all-zero matrix) unrotated.
 
-The tables are round(atan(2^-i) * 2^16) and round(atan(2^-i) * 2^17):
+The tables are round(atan(2^-i) * 2^16) and round(atan(2^-i) * 2^17)::
 
     ATAN_V = 51472 30386 16055 8150 4091 2047 1024 512 256 128 64 32 16 8 4 2
     ATAN_R = 102944 60771 32110 16299 8181 4095 2048 1024 512 256 128 64 32 16 8 4
@@ -176,7 +176,7 @@ Weight unit
 -----------
 
 After the last sweep bank k holds the eigenvalue lambda_k = A[k][k] and the
-eigenvector column V[.][k]. With ``keep`` the line's 16-bit keep value:
+eigenvector column V[.][k]. With ``keep`` the line's 16-bit keep value::
 
     lc_k  = max(lambda_k, 1)
     lmax  = max over k of lc_k
