@@ -5,8 +5,9 @@ The plan was reviewed before design work began, by reviewers who had no part
 in it and were given only the requirements and the plan. They worked concrete
 cases through it by hand, recomputed its budgets and reported only faults that
 they could show. A second review of the same kind found four more cases (S1 to
-S4). The overlapped step schedule of the eigen engine (A1) changed the plan
-after these reviews and was worked through in the same way. Each row gives the failing case, its severity, the fix that the plan or
+S4). The overlapped step schedule of the eigen engine (A1) and the reset
+distribution (A2) changed the plan after these reviews and were worked
+through in the same way. Each row gives the failing case, its severity, the fix that the plan or
 the specification now carries, and the test or run that covers it. Bench runs
 are named by their plusargs.
 
@@ -143,3 +144,16 @@ are named by their plusargs.
        column's new bank.
      - every bench run compares each output bit for bit with the model,
        which runs the plan's step order
+   * - A2
+     - The synchronized core reset drives every clock-gate enable and the
+       stream port masks from one flop. At placement that net crossed the
+       block within one cycle and was the worst path (+19 ps), and the
+       ``m_axis_tvalid`` mask came from a flop about 200 um from its pin,
+       through a buffer chain.
+     - medium
+     - Each core unit registers the reset once more and acts on its own
+       copy, and each stream port mask has a copy of its own. The units
+       follow the control unit's core side by one cycle, and the reset
+       lengths were checked against that.
+     - bench ``test=reset`` and ``test=reset_sweep`` (port behaviour and
+       first access after each reset); placement timing of the next run

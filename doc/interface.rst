@@ -139,7 +139,10 @@ Resets
 Both resets are active low and asynchronous at the port. Each enters its
 domain through a two-stage synchronizer that asserts and releases the domain's
 reset at the second or third edge of its clock after the port changes, so
-every output of the block changes only on a clock edge. The clock must run
+every output of the block changes only on a clock edge. The ring, covariance
+unit, engine and weight unit act on a registered copy of the core reset, so
+they, ``s_axis_tready`` and ``m_axis_tvalid`` follow one edge later, at the
+third or fourth edge. The clock must run
 during a reset. ``scan_mode`` bypasses both synchronizers.
 
 A core reset alone discards every line in progress, empties the ring, the
@@ -178,7 +181,8 @@ at least T_core after it rises, so it lasts at least the port's low time less
 and acknowledge (T_apb), and the core's synchronizers of those signals must
 follow (3 T_core), 4 T_apb + 3 T_core in all. The APB reset is the mirror
 image with the clocks exchanged. The other core units clear at the first edge
-of the synchronized reset, which these lengths cover.
+of their registered copy, one edge after the synchronized reset, and that copy
+lasts exactly as long, so these lengths cover them.
 
 =================  =====================  ===================
 reset              minimum low time       at nominal clocks

@@ -304,7 +304,8 @@ The units talk over these signals, all on ``core_clk``.
 =======================  ============  =========================================================
 signal                   from -> to    meaning
 =======================  ============  =========================================================
-``core_reset``           ctl -> all    synchronized core reset, active high
+``core_reset``           ctl -> all    synchronized core reset, active high, registered
+                                       again in each unit
 ``cfg_valid``            ctl -> ring   the core holds a configuration set
 ``cfg_loading[15:0]``    ctl -> cov    loading of the held set
 ``cfg_keep[15:0]``       ctl -> cov    keep value of the held set
@@ -353,11 +354,25 @@ releases on the second or third clock edge after the port changes. In test mode
 (``scan_mode`` high) the port drives the reset directly. Every other flop has
 a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 reset. A clock gate is held open while its domain's reset is asserted, so a
-gated register still sees its reset. The port handshakes (``s_axis_tready``,
-``m_axis_tvalid``, ``apb_pready``) are a flop ANDed with the inverted
-synchronized reset. They therefore fall at the clock edge where the reset
-asserts, not one edge later, and no transfer completes while the logic behind
-the port is in reset.
+gated register still sees its reset.
+
+The synchronized core reset leaves the control unit and is registered once
+more in each of the ring, covariance unit, engine and weight unit (``reset``,
+kept apart in synthesis), so every clock-gate enable and reset mux of a unit
+is driven from a flop inside that unit. On the 400 um core a single
+synchronizer output would have to reach the far end and every gate enable
+within one cycle, and at placement that was the worst path of the block.
+These units therefore enter and leave reset one core cycle after the control
+unit's core side, which the reset lengths in the interface document allow
+for.
+
+The port handshakes (``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready``)
+are a flop ANDed with an inverted reset. For the two stream ports that reset
+is a further registered copy (``port_reset``) whose only load is that gate,
+and for ``apb_pready`` it is the APB domain's synchronized reset. They
+therefore fall at the clock edge where their unit's reset asserts, not one
+edge later, and no transfer completes while the logic behind the port is in
+reset.
 
 In the ``shift`` mode both clocks are timed as one 10.0 ns tester clock and
 every port has 4.0 ns outside. Chains 0 to 6 are on ``core_clk`` and chain 7

@@ -34,6 +34,14 @@ module mvbf_cov (
   output logic [15:0]  stage_keep
 );
 
+  // local reset
+  // The synchronized reset is registered again in every unit, so that the
+  // unit's clock gates and port masks see it from a flop close by. keep
+  // stops synthesis from merging the units' copies into one flop.
+  logic reset;
+
+  (* keep *) always_ff @(posedge core_clk) reset <= core_reset;
+
   localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] COVARIANCE = 3'd1;
   localparam logic [2:0] TRACE = 3'd2;
@@ -232,7 +240,7 @@ module mvbf_cov (
   // line queue
   mvbf_cov_queue u_queue (
     .core_clk(core_clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .scan_en(scan_en),
     .cfg_loading(cfg_loading),
     .cfg_keep(cfg_keep),
@@ -267,13 +275,13 @@ module mvbf_cov (
 
   mvbf_clock_gate u_sequence_gate (
     .clk(core_clk),
-    .enable((phase == IDLE) | covariance_done | trace_done | fill_done | core_reset),
+    .enable((phase == IDLE) | covariance_done | trace_done | fill_done | reset),
     .test_enable(scan_en),
     .gated_clk(sequence_clk)
   );
 
   always_ff @(posedge sequence_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       phase <= IDLE;
       tail <= 7'd0;
       lead <= 3'd0;
@@ -329,13 +337,13 @@ module mvbf_cov (
 
   mvbf_clock_gate u_mac_gate (
     .clk(core_clk),
-    .enable(start_covariance | start_fill | (mac_state != MAC_OFF) | core_reset),
+    .enable(start_covariance | start_fill | (mac_state != MAC_OFF) | reset),
     .test_enable(scan_en),
     .gated_clk(mac_clk)
   );
 
   always_ff @(posedge mac_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       mac_state <= MAC_OFF;
       mac_position <= 5'd0;
       read_pending <= 1'b0;
@@ -374,7 +382,7 @@ module mvbf_cov (
   // to 7 are read, and they stay valid through l = 24.
   mvbf_clock_gate u_channel_gate (
     .clk(core_clk),
-    .enable(read_pending | mac_issue | core_reset),
+    .enable(read_pending | mac_issue | reset),
     .test_enable(scan_en),
     .gated_clk(channel_clk)
   );
@@ -409,7 +417,7 @@ module mvbf_cov (
 
   // MAC tags, shared by the four MACs
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
       sum_last <= 1'b0;
@@ -424,7 +432,7 @@ module mvbf_cov (
 
   mvbf_clock_gate u_tag_gate (
     .clk(core_clk),
-    .enable(mac_issue | operand_valid | product_valid | core_reset),
+    .enable(mac_issue | operand_valid | product_valid | reset),
     .test_enable(scan_en),
     .gated_clk(tag_clk)
   );
@@ -441,7 +449,7 @@ module mvbf_cov (
 
   mvbf_clock_gate u_result_tag_gate (
     .clk(core_clk),
-    .enable(sum_last | core_reset),
+    .enable(sum_last | reset),
     .test_enable(scan_en),
     .gated_clk(result_tag_clk)
   );
@@ -453,7 +461,7 @@ module mvbf_cov (
   for (genvar n = 0; n < 4; n++) begin : g_mac
     mvbf_cov_mac u_mac (
       .core_clk(core_clk),
-      .core_reset(core_reset),
+      .core_reset(reset),
       .scan_en(scan_en),
       .operand_load(mac_issue),
       .operand_a(operand_a[n]),
@@ -476,7 +484,7 @@ module mvbf_cov (
   assign covariance_done = drain_active & (drain_index == 2'd3) & (result_group == 4'd8);
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       drain_active <= 1'b0;
       drain_index <= 2'd0;
       vector_shift <= 1'b0;
@@ -495,7 +503,7 @@ module mvbf_cov (
 
   mvbf_clock_gate u_drain_gate (
     .clk(core_clk),
-    .enable(drain_active | core_reset),
+    .enable(drain_active | reset),
     .test_enable(scan_en),
     .gated_clk(drain_clk)
   );
@@ -533,13 +541,13 @@ module mvbf_cov (
 
   mvbf_clock_gate u_read_gate (
     .clk(core_clk),
-    .enable(start_trace | start_fill | read_active | core_reset),
+    .enable(start_trace | start_fill | read_active | reset),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       read_active <= 1'b0;
     end else if (!read_active) begin
       read_active <= 1'b1;
@@ -573,7 +581,7 @@ module mvbf_cov (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       late_valid <= 1'b0;
       tag_valid[0] <= 2'd0;
       tag_valid[1] <= 2'd0;
@@ -603,7 +611,7 @@ module mvbf_cov (
   // Term writes and window reads never share a cycle, because the last term
   // write of a depth is issued before the sequencer can start a window's reads.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       win_enable[0] <= 1'b0;
       win_enable[1] <= 1'b0;
       win_write[0] <= 1'b0;
@@ -651,7 +659,7 @@ module mvbf_cov (
 
     mvbf_clock_gate u_data_gate (
       .clk(core_clk),
-      .enable((tag_valid[1][s] & tag_mask[1][s]) | core_reset),
+      .enable((tag_valid[1][s] & tag_mask[1][s]) | reset),
       .test_enable(scan_en),
       .gated_clk(data_clk)
     );
@@ -669,7 +677,7 @@ module mvbf_cov (
 
   mvbf_cov_sum u_sum0 (
     .core_clk(core_clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .scan_en(scan_en),
     .accumulate((tag_valid[2][0] & tag_mask[2][0]) | sum_fold),
     .first(tag_first[2][0]),
@@ -681,7 +689,7 @@ module mvbf_cov (
 
   mvbf_cov_sum u_sum1 (
     .core_clk(core_clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .scan_en(scan_en),
     .accumulate(tag_valid[2][1] & tag_mask[2][1]),
     .first(tag_first[2][1]),
@@ -696,7 +704,7 @@ module mvbf_cov (
   // its result is registered. The trace pass then adds the second stream's
   // total into the first and takes the first's total as the trace.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       sum_done <= 2'd0;
       total_valid <= 1'b0;
       sum_fold <= 1'b0;
@@ -716,7 +724,7 @@ module mvbf_cov (
 
   mvbf_clock_gate u_total_gate (
     .clk(core_clk),
-    .enable(|sum_done | trace_folded | core_reset),
+    .enable(|sum_done | trace_folded | reset),
     .test_enable(scan_en),
     .gated_clk(total_clk)
   );
@@ -728,7 +736,7 @@ module mvbf_cov (
   // loading and shift
   mvbf_cov_load u_load (
     .core_clk(core_clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .scan_en(scan_en),
     .start(trace_ready),
     .trace(total),
@@ -745,7 +753,7 @@ module mvbf_cov (
   // scaling
   mvbf_cov_scale u_scale (
     .core_clk(core_clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .scan_en(scan_en),
     .scale_up(scale_up),
     .shift(scale_shift),
@@ -758,7 +766,7 @@ module mvbf_cov (
   // staging register
   mvbf_clock_gate u_matrix_gate (
     .clk(core_clk),
-    .enable(entry_valid | core_reset),
+    .enable(entry_valid | reset),
     .test_enable(scan_en),
     .gated_clk(matrix_clk)
   );
@@ -770,7 +778,7 @@ module mvbf_cov (
   // averaged vector, rne(2621 * sum, 16) from sums that start at 2^15
   mvbf_clock_gate u_vector_gate (
     .clk(core_clk),
-    .enable(vector_shift | core_reset),
+    .enable(vector_shift | reset),
     .test_enable(scan_en),
     .gated_clk(vector_clk)
   );
@@ -781,7 +789,7 @@ module mvbf_cov (
 
   mvbf_clock_gate u_side_gate (
     .clk(core_clk),
-    .enable(start_fill | core_reset),
+    .enable(start_fill | reset),
     .test_enable(scan_en),
     .gated_clk(side_clk)
   );
@@ -798,13 +806,13 @@ module mvbf_cov (
 
   mvbf_clock_gate u_fill_gate (
     .clk(core_clk),
-    .enable(start_fill | entry_valid | vector_shift | core_reset),
+    .enable(start_fill | entry_valid | vector_shift | reset),
     .test_enable(scan_en),
     .gated_clk(fill_clk)
   );
 
   always_ff @(posedge fill_clk) begin
-    if (core_reset | start_fill) begin
+    if (reset | start_fill) begin
       fill_entries <= 6'd0;
       fill_vectors <= 4'd0;
     end else begin
@@ -814,7 +822,7 @@ module mvbf_cov (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       stage_valid <= 1'b0;
     end else if (fill_done) begin
       stage_valid <= 1'b1;

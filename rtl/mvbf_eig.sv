@@ -22,6 +22,14 @@ module mvbf_eig
   output logic [19:0]  eig_data
 );
 
+  // local reset
+  // The synchronized reset is registered again in every unit, so that the
+  // unit's clock gates and port masks see it from a flop close by. keep
+  // stops synthesis from merging the units' copies into one flop.
+  logic reset;
+
+  (* keep *) always_ff @(posedge core_clk) reset <= core_reset;
+
   // Step length and the phases at which the pivot register takes each pivot
   // of the next step. They follow from the schedule in mvbf_eig_control: a
   // pivot is taken once its three entries are final, and its new angle must
@@ -108,7 +116,7 @@ module mvbf_eig
     .OWNER(OWNER)
   ) u_control (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(reset),
     .stage_valid(stage_valid),
     .stage_take(stage_take),
     .wgt_ready(wgt_ready),
@@ -154,7 +162,7 @@ module mvbf_eig
       .LATE_COLUMN(unpermute(bank))
     ) u_bank (
       .clk(core_clk),
-      .reset(core_reset),
+      .reset(reset),
       .scan_en(scan_en),
       .load(load),
       .load_value(load_value),
@@ -173,7 +181,7 @@ module mvbf_eig
 
   mvbf_eig_pivot u_pivot (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(reset),
     .scan_en(scan_en),
     .capture(capture),
     .capture_pivot(capture_pivot),
@@ -211,7 +219,7 @@ module mvbf_eig
 
     mvbf_eig_lane u_lane (
       .clk(core_clk),
-      .reset(core_reset),
+      .reset(reset),
       .scan_en(scan_en),
       .in_valid(lane_in_valid),
       .u(operand_u[lane * ENTRY_W +: ENTRY_W]),
@@ -239,7 +247,7 @@ module mvbf_eig
 
   mvbf_clock_gate u_output_gate (
     .clk(core_clk),
-    .enable(stream || core_reset),
+    .enable(stream || reset),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
@@ -249,7 +257,7 @@ module mvbf_eig
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset)
+    if (reset)
       eig_valid <= 1'b0;
     else
       eig_valid <= stream;

@@ -28,6 +28,20 @@ module mvbf_ring (
   input  logic         line_queue_full
 );
 
+  // local reset
+  // The synchronized reset is registered again in every unit, so that the
+  // unit's clock gates and port masks see it from a flop close by. keep
+  // stops synthesis from merging the units' copies into one flop.
+  logic reset;
+
+  (* keep *) always_ff @(posedge core_clk) reset <= core_reset;
+
+  // The port mask has a copy of its own, so that the port sees one gate
+  // behind a flop.
+  logic port_reset;
+
+  (* keep *) always_ff @(posedge core_clk) port_reset <= core_reset;
+
   logic         ready;
   logic         taken;
 
@@ -68,11 +82,11 @@ module mvbf_ring (
   // port handshake
   // The reset gates tready on the way out, because the registered value of
   // the cycle before a reset could otherwise accept a beat in its first cycle.
-  assign s_axis_tready = ready & ~core_reset;
+  assign s_axis_tready = ready & ~port_reset;
   assign taken = s_axis_tvalid & s_axis_tready;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       ready <= 1'b0;
       line_accept <= 1'b0;
     end else begin
@@ -96,7 +110,7 @@ module mvbf_ring (
   assign load_skid = s_axis_tready & ~beat_free;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       beat_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
@@ -117,7 +131,7 @@ module mvbf_ring (
 
   mvbf_clock_gate u_beat_gate (
     .clk(core_clk),
-    .enable(load_from_skid | load_from_port | core_reset),
+    .enable(load_from_skid | load_from_port | reset),
     .test_enable(scan_en),
     .gated_clk(beat_clk)
   );
@@ -130,7 +144,7 @@ module mvbf_ring (
 
   mvbf_clock_gate u_skid_gate (
     .clk(core_clk),
-    .enable(load_skid | core_reset),
+    .enable(load_skid | reset),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
@@ -150,13 +164,13 @@ module mvbf_ring (
 
   mvbf_clock_gate u_write_gate (
     .clk(core_clk),
-    .enable(beat_write | core_reset),
+    .enable(beat_write | reset),
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       in_line <= 1'b0;
       odd <= 1'b0;
       ring_head <= 7'd0;

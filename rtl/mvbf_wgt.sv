@@ -32,6 +32,20 @@ module mvbf_wgt
   output logic         stat_line
 );
 
+  // local reset
+  // The synchronized reset is registered again in every unit, so that the
+  // unit's clock gates and port masks see it from a flop close by. keep
+  // stops synthesis from merging the units' copies into one flop.
+  logic reset;
+
+  (* keep *) always_ff @(posedge core_clk) reset <= core_reset;
+
+  // The port mask has a copy of its own, so that the port sees one gate
+  // behind a flop.
+  logic port_reset;
+
+  (* keep *) always_ff @(posedge core_clk) port_reset <= core_reset;
+
   localparam int COLUMNS = 8;
   localparam int BETA_W = ENTRY_W + 3;
   localparam int QUOTIENT_W = 40;
@@ -59,7 +73,7 @@ module mvbf_wgt
 
   mvbf_clock_gate u_side_gate (
     .clk(core_clk),
-    .enable(stage_take | core_reset),
+    .enable(stage_take | reset),
     .test_enable(scan_en),
     .gated_clk(side_clk)
   );
@@ -78,7 +92,7 @@ module mvbf_wgt
   logic [2:0] column;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       position <= '0;
       column <= '0;
     end else if (eig_valid) begin
@@ -108,7 +122,7 @@ module mvbf_wgt
   logic [ENTRY_W-1:0] word;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       lambda_word <= 1'b0;
       vector_word <= 1'b0;
       first_word <= 1'b0;
@@ -123,7 +137,7 @@ module mvbf_wgt
 
   mvbf_clock_gate u_word_gate (
     .clk(core_clk),
-    .enable(eig_valid | core_reset),
+    .enable(eig_valid | reset),
     .test_enable(scan_en),
     .gated_clk(word_clk)
   );
@@ -142,7 +156,7 @@ module mvbf_wgt
 
   mvbf_clock_gate u_lmax_gate (
     .clk(core_clk),
-    .enable(first_word || (lambda_word && lc > lmax) || core_reset),
+    .enable(first_word || (lambda_word && lc > lmax) || reset),
     .test_enable(scan_en),
     .gated_clk(lmax_clk)
   );
@@ -161,7 +175,7 @@ module mvbf_wgt
 
   mvbf_clock_gate u_job_gate (
     .clk(core_clk),
-    .enable(first_word | core_reset),
+    .enable(first_word | reset),
     .test_enable(scan_en),
     .gated_clk(job_clk)
   );
@@ -187,7 +201,7 @@ module mvbf_wgt
 
   mvbf_wgt_mac u_mac (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(reset),
     .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_x(issue_x),
@@ -259,7 +273,7 @@ module mvbf_wgt
   assign release_slots = state == OUTPUT_START;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       state <= IDLE;
       pass_n <= 1'b0;
       digit <= '0;
@@ -347,7 +361,7 @@ module mvbf_wgt
   // The engine may start a stream on the cycle after wgt_ready is seen, so
   // the raw eig_valid marks the slots busy at once.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       stream_ready <= 1'b0;
       slots_busy <= 1'b0;
       wgt_ready <= 1'b0;
@@ -385,7 +399,7 @@ module mvbf_wgt
 
   mvbf_clock_gate u_quotient_gate (
     .clk(core_clk),
-    .enable(lambda_word | store_advance | core_reset),
+    .enable(lambda_word | store_advance | reset),
     .test_enable(scan_en),
     .gated_clk(quotient_clk)
   );
@@ -411,14 +425,14 @@ module mvbf_wgt
 
   mvbf_clock_gate u_beta_shift_gate (
     .clk(core_clk),
-    .enable(entry_first | store_advance | core_reset),
+    .enable(entry_first | store_advance | reset),
     .test_enable(scan_en),
     .gated_clk(beta_shift_clk)
   );
 
   mvbf_clock_gate u_beta_tail_gate (
     .clk(core_clk),
-    .enable(vector_word | store_advance | core_reset),
+    .enable(vector_word | store_advance | reset),
     .test_enable(scan_en),
     .gated_clk(beta_tail_clk)
   );
@@ -450,7 +464,7 @@ module mvbf_wgt
 
   mvbf_clock_gate u_g_gate (
     .clk(core_clk),
-    .enable(g_capture | store_advance | core_reset),
+    .enable(g_capture | store_advance | reset),
     .test_enable(scan_en),
     .gated_clk(g_clk)
   );
@@ -470,7 +484,7 @@ module mvbf_wgt
 
   mvbf_clock_gate u_kept_gate (
     .clk(core_clk),
-    .enable(store_advance | core_reset),
+    .enable(store_advance | reset),
     .test_enable(scan_en),
     .gated_clk(kept_clk)
   );
@@ -552,7 +566,7 @@ module mvbf_wgt
 
   mvbf_wgt_div u_div (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(reset),
     .scan_en(scan_en),
     .start_quotient(state == QUOTIENT_START),
     .beta(beta_store[0]),
@@ -580,7 +594,7 @@ module mvbf_wgt
 
   mvbf_clock_gate u_sample_gate (
     .clk(core_clk),
-    .enable(release_slots | core_reset),
+    .enable(release_slots | reset),
     .test_enable(scan_en),
     .gated_clk(sample_clk)
   );
@@ -614,7 +628,8 @@ module mvbf_wgt
 
   mvbf_wgt_out u_out (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(reset),
+    .port_reset(port_reset),
     .scan_en(scan_en),
     .in_valid(state == DELIVER),
     .in_sample(sample),

@@ -3,6 +3,7 @@
 module mvbf_wgt_out (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,
   input  logic        scan_en,
 
   input  logic        in_valid,
@@ -37,7 +38,7 @@ module mvbf_wgt_out (
 
   // The valid flop clears one edge after the reset asserts, so the reset
   // also masks the port in that first cycle.
-  assign m_axis_tvalid = port_valid & ~reset;
+  assign m_axis_tvalid = port_valid & ~port_reset;
 
   assign in_ready = ~skid_valid;
   assign accept = in_valid & ~skid_valid;
