@@ -74,6 +74,7 @@
       "+test=lines +seed=5",
       "+test=config +seed=2",
       "+test=cases",
+      "+test=scaling",
       "+test=reset +domain=core +seed=3",
       "+test=reset +domain=apb +seed=4",
       "+test=registers",

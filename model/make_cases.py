@@ -147,6 +147,37 @@ def case_cases(rng):
     return lines, sets
 
 
+def loaded_shift(window, loading):
+    trace = sum(window[model.TERM_INDEX[(i, i)]] for i in range(model.SUBARRAY))
+    return model.bitlen(trace + 8 * model.rne(trace * loading, 19)) - 19
+
+
+def case_scaling(rng):
+    sets = [RESET_SET, (0x0000, model.KEEP_RESET)]
+    offsets = [
+        offset_line(1, 50, 1),           # s = 0
+        offset_line(1, 35, -1),          # s = -1
+        offset_line(2, 20, 2),           # s = -1
+        offset_line(1, 20, -1),          # s = -2
+        offset_line(1, 6, 1),            # s = -6
+    ]
+    lines = offsets + [random_line(rng, 3, 30)]
+
+    # every window scales up, and the offset lines' outputs depend on the
+    # scaled entries: a window whose entries were all lost gives another sample
+    lost, identity = model.load([0] * len(model.TERMS))
+    for loading, keep in sets:
+        for line in lines:
+            windows = model.window_sums([model.covariance(d) for d in line])
+            assert all(-6 <= loaded_shift(window, loading) <= 0 for window in windows)
+        for line in offsets:
+            outputs = model.beamform_line(line, loading, keep)
+            empty = [model.weight(lost, identity, model.averaged_vector(d), keep, False)
+                     for d in line]
+            assert all(y != z for y, z in zip(outputs, empty))
+    return lines, sets
+
+
 def case_reset_core(rng):
     sets = [RESET_SET, (0x1800, 0x0400), (0x0000, 0xC000)]
     lines = [distinct_line(rng, 2, 20000, sets) for _ in range(6)]
@@ -184,7 +215,13 @@ CASES = {
     "reset_apb": case_reset_apb,
     "reset_sweep": case_reset_sweep,
     "registers": case_registers,
+    "scaling": case_scaling,
 }
+
+# Each case's random seed follows from its place here, so a new case goes at
+# the end and the others keep their files.
+SEED_ORDER = ["cases", "config", "lines", "registers", "reset_apb", "reset_core",
+              "reset_sweep", "workload", "scaling"]
 
 
 # files
@@ -240,7 +277,7 @@ def write_case(directory, name, lines, sets):
 
 def generate(directory, names):
     os.makedirs(directory, exist_ok=True)
-    for index, name in enumerate(sorted(CASES)):
+    for index, name in enumerate(SEED_ORDER):
         if name not in names:
             continue
         rng = random.Random(1000 + index)

@@ -34,6 +34,11 @@ module mvbf_tb;
   localparam int RESET_EDGES = 2;
   localparam int RELEASE_EDGES = 3;
 
+  // The ring, covariance unit, engine, weight unit and both stream port masks
+  // act on a registered copy of the synchronized core reset, one edge later.
+  localparam int UNIT_RESET_EDGES = RESET_EDGES + 1;
+  localparam int UNIT_RELEASE_EDGES = RELEASE_EDGES + 1;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_LOADING = 12'h008;
@@ -288,7 +293,7 @@ module mvbf_tb;
   endfunction
 
   function automatic logic core_in_reset();
-    return !core_rst_n || core_since_rise <= RELEASE_EDGES || core_since_fall <= RESET_EDGES;
+    return !core_rst_n || core_since_rise <= UNIT_RELEASE_EDGES || core_since_fall <= UNIT_RESET_EDGES;
   endfunction
 
   // output sample check
@@ -376,8 +381,8 @@ module mvbf_tb;
     m_transfer = m_axis_tvalid && m_axis_tready;
 
     if (core_judging) begin
-      // handshakes low in reset and while the synchronizer releases
-      if (core_since_fall > RESET_EDGES && (!core_rst_n || core_since_rise <= RELEASE_EDGES)) begin
+      // handshakes low in reset and while the units release
+      if (core_since_fall > UNIT_RESET_EDGES && (!core_rst_n || core_since_rise <= UNIT_RELEASE_EDGES)) begin
         if (m_axis_tvalid)
           fail($sformatf("m_axis_tvalid high at edge %0d after core_rst_n fell%s", core_since_fall,
                          core_rst_n ? $sformatf(", %0d after it rose", core_since_rise) : ""));
@@ -459,7 +464,7 @@ module mvbf_tb;
     end
 
     // the core reset has acted: flush everything in flight
-    if (core_since_fall == RESET_EDGES) begin
+    if (core_since_fall == UNIT_RESET_EDGES) begin
       if (!core_judging)
         $display("%0t: core reset has acted, checks start", $realtime);
       core_judging = 1'b1;
@@ -991,6 +996,24 @@ module mvbf_tb;
     check_counters();
   endtask
 
+  // small signals, so every window scales up by 2^-s with s from 0 down to
+  // -6; each set in turn
+  task automatic test_scaling();
+    power_on(1'b0, core_reset_min, apb_reset_ns);
+    out_mode = OUT_RANDOM;
+    for (int s = 0; s < set_count; s++) begin
+      if (s > 0) begin
+        write_set(s);
+        apply();
+        wait_applied();
+      end
+      for (int n = 0; n < line_count; n++)
+        void'(send_line(n));
+      wait_drained(10);
+    end
+    check_counters();
+  endtask
+
   // assert the core reset with new input held back, so that the first beat
   // queued meanwhile is offered from the first cycle after the release
   task automatic core_reset_fall();
@@ -1145,6 +1168,18 @@ module mvbf_tb;
     wait_applied();
     void'(send_line(5));
     wait_drained();
+
+    // SAMPLES right after an APB reset, with a count in the core
+    // The domain leaves reset at the second or third APB edge after the port
+    // rises. The first copy needs a crossing that the core starts only when it
+    // sees the release, and its request then passes a two-stage synchronizer,
+    // so no copy can land before the third edge out of reset. A read set up at
+    // the fourth edge after the port rises must still return 0.
+    apb_reset_pulse(apb_reset_ns);
+    repeat (3) @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_check(ADDR_SAMPLES, 32'h0, 0, 1'b1);
+    wait_applied();
     check_counters();
     report_lines(first);
   endtask
@@ -1351,6 +1386,7 @@ module mvbf_tb;
       "lines": test_lines();
       "config": test_config();
       "cases": test_cases();
+      "scaling": test_scaling();
       "reset": if (reset_domain == "apb") test_reset_apb(); else test_reset_core();
       "registers": test_registers();
       "reset_sweep": test_reset_sweep();
