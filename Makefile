@@ -12,7 +12,7 @@ NUM_CORES := 4
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDF*_ASAP7_75t_SL ICG* DFFHQx4_* DFF*_ASAP7_75t_SL
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
-    DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(RTL)"
+    DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(RTL)" SET_RC_TCL=$(ROOT)/flow/set_rc.tcl
 
 RESULTS := $(FLOW_WORK)/results/asap7/mvbf/$(VARIANT)
 REPORTS := $(FLOW_WORK)/reports/asap7/mvbf/$(VARIANT)
@@ -24,25 +24,31 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 comma := ,
 stage_key = $(shell cd $(ROOT) && sh scripts/stage_key.sh '$(1)' '$(2)' $(3))
 SYNTH_KEY := $(call stage_key,$(NUM_CORES) $(DONT_USE),design$(comma)synthesis,$(RTL))
-FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),floorplan,flow/mvbf_flow.sdc flow/mvbf_func.sdc flow/floorplan.tcl flow/zones.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl)
+FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),floorplan,flow/set_rc.tcl flow/mvbf_flow.sdc flow/mvbf_func.sdc flow/floorplan.tcl flow/zones.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl)
 GPLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),placement,flow/scan_stitch.tcl flow/supplies.tcl)
 PLACE_KEY := $(call stage_key,$(GPLACE_KEY),placement,)
-CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/post_cts.tcl)
+CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/pre_cts.tcl flow/post_cts.tcl flow/balance.tcl)
+GRT_KEY := $(call stage_key,$(CTS_KEY),routing,)
+ROUTE_KEY := $(call stage_key,$(GRT_KEY),routing,)
+FINAL_KEY := $(call stage_key,$(ROUTE_KEY),finishing,)
 
 # A stage clears its own stamp and those of every stage after it.
-STAGES := synth floorplan gplace place cts
+STAGES := synth floorplan gplace place cts grt route final
 define restart
 	mkdir -p $(STAMPS)
 	cd $(STAMPS) && rm -f $(foreach s,$(wordlist $(1),9,$(STAGES)),$(s)-*)
 endef
 
-.PHONY: synth floorplan gplace place cts ci-place early check-floorplan test-check-floorplan report-place image clean-flow
+.PHONY: synth floorplan gplace place cts grt route final ci-place early check-floorplan test-check-floorplan report-place image clean-flow
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 gplace: $(STAMPS)/gplace-$(GPLACE_KEY)
 place: $(STAMPS)/place-$(PLACE_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
+grt: $(STAMPS)/grt-$(GRT_KEY)
+route: $(STAMPS)/route-$(ROUTE_KEY)
+final: $(STAMPS)/final-$(FINAL_KEY)
 
 $(STAMPS)/synth-$(SYNTH_KEY):
 	$(call restart,1)
@@ -72,6 +78,23 @@ $(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/gplace-$(GPLACE_KEY)
 $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
 	$(call restart,5)
 	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
+	$(call restart,6)
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
+	$(call restart,7)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# metal fill, final report with extraction, netlist and GDS
+$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	$(call restart,8)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # CI: the flow through global placement and its checks
@@ -127,8 +150,30 @@ clean-flow:
 # CI: the function checks by signoff, then the flow through global placement
 # with its checks and the early sign-off run on the placed database
 .PHONY: ci ci-function
-ci: ci-function ci-place early
+ci: ci-function xcheck test-xcheck ci-place early
 
 ci-function:
 	signoff lock
 	signoff run signoff/mvbf.toml -j 12 --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# gate-level scan shift through every chain, and the bad netlists it must fail
+NETLIST ?= $(RESULTS)/6_final.v
+.PHONY: scan-shift test-scan-shift xcheck test-xcheck test-bench-faults
+
+scan-shift:
+	python3 scripts/scan_shift.py $(NETLIST) --work build/scan-shift/netlist \
+	    --platform $(FLOW_HOME)/platforms/asap7
+
+test-scan-shift:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 sh scripts/test_scan_shift.sh $(NETLIST) build/scan-shift/cases
+
+# four-state RTL simulation: no control output unknown after reset
+xcheck:
+	sh scripts/xcheck.sh build/xcheck/rtl
+
+test-xcheck:
+	sh scripts/test_xcheck.sh build/xcheck/cases
+
+# planted faults that the bench must catch
+test-bench-faults:
+	JOBS=$(NUM_CORES) sh scripts/test_bench_faults.sh build/bench-faults

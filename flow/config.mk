@@ -66,5 +66,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # clock tree
+# An LVT tree of strong buffers, routed on M4 to M7. The tree builder takes
+# the 235 clock gates for macros and clusters them by four, which made the
+# trunk six levels deep, so they are clustered by twelve within 60 um.
+export PRE_CTS_TCL = $(MVBF_ROOT)/flow/pre_cts.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -macro_clustering_size 12 -macro_clustering_max_diameter 60 \
+    -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MVBF_ROOT)/flow/post_cts.tcl

@@ -77,16 +77,18 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 # resets
 # Both resets are asynchronous at the port and reach only the first stage of
 # their synchronizer in this mode. The input delay only gives the path a
-# start, since OpenSTA times no path from an input without one. The maximum
-# delay then bounds the wire to one period of the domain's clock, so that the
-# synchronizer keeps its settling time, and hold is dropped, which an
-# asynchronous edge has no use for.
-set_input_delay {*}$core_outside -max 400 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+# start, since OpenSTA times no path from an input without one. It counts
+# from the clock edge itself, not from the mean arrival at the registers,
+# because the maximum delay below ignores clock latency and would otherwise
+# lose the whole insertion delay. That bound keeps the wire within one period
+# of the domain's clock, so that the synchronizer keeps its settling time,
+# and hold is dropped, which an asynchronous edge has no use for.
+set_input_delay -clock core_clk -max 400 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_input_delay {*}$apb_outside -max 5000 [get_ports apb_presetn]
-set_input_delay {*}$apb_outside -min 0 [get_ports apb_presetn]
+set_input_delay -clock apb_pclk -max 5000 [get_ports apb_presetn]
+set_input_delay -clock apb_pclk -min 0 [get_ports apb_presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 

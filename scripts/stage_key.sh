@@ -7,7 +7,7 @@ shift 2
 {
     echo "$previous"
     awk -v want=",$sections," '
-        /^# (design|synthesis|floorplan|placement|clock tree)$/ { section = substr($0, 3) }
+        /^# (design|synthesis|floorplan|placement|clock tree|routing|finishing)$/ { section = substr($0, 3) }
         index(want, "," section ",")
     ' flow/config.mk
     cat "$@"
