@@ -7,12 +7,17 @@ RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 
 # Flow settings that the platform would overwrite, and the machine share.
 # DFFHQx4 has no scan twin, flops stay LVT, and the LVT SDFH flops stay free
-# so that repair can size the scan flops that replace the plain ones.
+# so that repair can size the scan flops that replace the plain ones. The
+# stock metrics report took over ten minutes at the clock tree, and the
+# project's own reports give the figures, so it is skipped.
 NUM_CORES := 4
+# Detailed routing is most of the run, so it gets more threads of its own.
+ROUTE_CORES := 8
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDF*_ASAP7_75t_SL ICG* DFFHQx4_* DFF*_ASAP7_75t_SL
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
-    DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(RTL)" SET_RC_TCL=$(ROOT)/flow/set_rc.tcl
+    DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(RTL)" SET_RC_TCL=$(ROOT)/flow/set_rc.tcl \
+    SKIP_REPORT_METRICS=1
 
 RESULTS := $(FLOW_WORK)/results/asap7/mvbf/$(VARIANT)
 REPORTS := $(FLOW_WORK)/reports/asap7/mvbf/$(VARIANT)
@@ -29,7 +34,7 @@ GPLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),placement,flow/scan_stitch.tcl f
 PLACE_KEY := $(call stage_key,$(GPLACE_KEY),placement,)
 CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/pre_cts.tcl flow/post_cts.tcl flow/balance.tcl)
 GRT_KEY := $(call stage_key,$(CTS_KEY),routing,)
-ROUTE_KEY := $(call stage_key,$(GRT_KEY),routing,)
+ROUTE_KEY := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),routing,)
 FINAL_KEY := $(call stage_key,$(ROUTE_KEY),finishing,)
 
 # A stage clears its own stamp and those of every stage after it.
@@ -87,7 +92,8 @@ $(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
 
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	$(call restart,7)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # metal fill, final report with extraction, netlist and GDS
@@ -177,3 +183,42 @@ test-xcheck:
 # planted faults that the bench must catch
 test-bench-faults:
 	JOBS=$(NUM_CORES) sh scripts/test_bench_faults.sh build/bench-faults
+
+# feed points of the drop analysis, where the chip's M8 straps cross the
+# block's M7 straps; the grid is complete from the floorplan on
+.PHONY: power-sources test-power-sources
+power-sources: floorplan
+	ODB=$(RESULTS)/2_floorplan.odb OUTPUT=signoff/mvbf.power.toml $(OPENROAD) scripts/power_sources.tcl
+
+# The generator must pass the grid and fail each bad grid in
+# tests/cases/power_sources_*, with the message that the case expects.
+POWER_WORK := $(FLOW_WORK)/power_sources
+test-power-sources: floorplan
+	mkdir -p $(POWER_WORK)
+	ODB=$(RESULTS)/2_floorplan.odb OUTPUT=$(POWER_WORK)/good.toml $(OPENROAD) scripts/power_sources.tcl > $(POWER_WORK)/good.log
+	for case in tests/cases/power_sources_*.tcl; do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    GOOD_ODB=$(RESULTS)/2_floorplan.odb BAD_ODB=$(POWER_WORK)/bad.odb $(OPENROAD) $$case > $(POWER_WORK)/edit.log || exit 1; \
+	    if ODB=$(POWER_WORK)/bad.odb OUTPUT=$(POWER_WORK)/bad.toml $(OPENROAD) scripts/power_sources.tcl > $(POWER_WORK)/bad.log; then \
+	        echo "$$case: the generator passed it"; exit 1; \
+	    fi; \
+	    grep -qF "FAIL $$expect" $(POWER_WORK)/bad.log || { echo "$$case: failed without '$$expect'"; exit 1; }; \
+	    echo "$$case: fails as expected"; \
+	done
+
+# hand-off views besides the GDS, each timing view in a session of its own
+HANDOFF_DIR ?= $(FLOW_WORK)/handoff/$(VARIANT)
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF := FINAL_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+.PHONY: handoff
+handoff: final
+	rm -rf $(HANDOFF_DIR)
+	$(HANDOFF) CORNER=SS LIBS="$(SLOW_LIBS)" SDC=flow/mvbf_func.sdc $(OPENROAD) scripts/handoff_timing.tcl
+	$(HANDOFF) CORNER=FF LIBS="$(FAST_LIBS)" SDC=flow/mvbf_func.sdc $(OPENROAD) scripts/handoff_timing.tcl
+	$(HANDOFF) LIBS="$(SLOW_LIBS)" SPEF=$(HANDOFF_DIR)/mvbf_SS.spef MODE=func SDC=flow/mvbf_func.sdc \
+	    $(OPENROAD) scripts/handoff_sdc.tcl
+	$(HANDOFF) LIBS="$(SLOW_LIBS)" SPEF=$(HANDOFF_DIR)/mvbf_SS.spef MODE=shift SDC=flow/mvbf_shift.sdc \
+	    $(OPENROAD) scripts/handoff_sdc.tcl
+	$(HANDOFF) $(OPENROAD) scripts/handoff.tcl
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/mvbf.gds

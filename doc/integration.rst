@@ -34,9 +34,13 @@ Power
 The block's grid has M1 and M2 rails under the cell rows, M5 and M6 straps,
 and M7 straps every 10.8 um that are its supply pins (VDD and VSS
 alternating). The chip's M8 straps run across them and feed the block through
-vias where they cross. The feed points used in the block's drop analysis are
-those crossings. Each SRAM is counted at 1.5 mW, and the static drop must stay
-within 3% on each rail.
+vias where they cross. The block's drop analysis assumes M8 straps 1.6 um
+wide that alternate VDD and VSS every 5.4 um, with VDD centred at
+y = 3.6 + 10.8k um and VSS at y = 9.0 + 10.8k um from the block's lower edge,
+and the chip must align its straps so. The feed points are then the 304 VDD
+and 266 VSS crossings (``signoff/mvbf.power.toml``, written by
+``scripts/power_sources.tcl``). Each SRAM is counted at 1.5 mW, and the
+static drop must stay within 3% on each rail.
 
 Timing at the boundary
 ----------------------

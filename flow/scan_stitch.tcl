@@ -4,8 +4,14 @@
 # north, and chain 7 takes the apb_pclk flops. Every scan port is on the west
 # edge, and the func mode gives scan_out the same 400 ps as any other port, so
 # each chain runs east along the north half of its band and back west along
-# the south half, snaking through columns on the way, and ends near its pin.
-# No chain ends on the first stage of a synchronizer.
+# the south half, and ends near its pin. No chain ends on the first stage of
+# a synchronizer.
+#
+# Inside a half band the flops of one clock gate follow each other, groups in
+# the order of their centres, each snaking through columns. Flops behind one
+# gate share their clock path down to the gate's own small tree, so a shift
+# path between them needs no hold buffer. Stitched by location alone, the
+# first tree needed 3,334 shift paths with hold buffers, about 9,000 in all.
 set block [ord::get_db_block]
 set core_chains 7
 set column_width [ord::microns_to_dbu 3.0]
@@ -43,19 +49,38 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Flops of one half band in columns, west to east or back, alternating
-# south and north inside each column.
+# the net on a flop's clock pin, which names its clock gate group
+proc group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return "" }
+    return [$net getName]
+}
+
+# Flops of one half band, group by group from west to east or back, each
+# group in columns, alternating south and north inside each column.
 proc snake {flops column westward} {
-    set keyed {}
-    foreach inst $flops {
-        lassign [center $inst] x y
-        set index [expr {$x / $column}]
-        if {$westward} { set index [expr {-$index}] }
-        lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $inst]
+    set members {}
+    foreach inst $flops { dict lappend members [group $inst] $inst }
+    set groups {}
+    dict for {name insts} $members {
+        set sum 0
+        foreach inst $insts { incr sum [lindex [center $inst] 0] }
+        set middle [expr {$sum / [llength $insts]}]
+        if {$westward} { set middle [expr {-$middle}] }
+        lappend groups [list $middle $insts]
     }
     set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
+    foreach entry [lsort -integer -index 0 $groups] {
+        set keyed {}
+        foreach inst [lindex $entry 1] {
+            lassign [center $inst] x y
+            set index [expr {$x / $column}]
+            if {$westward} { set index [expr {-$index}] }
+            lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $inst]
+        }
+        foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+            lappend ordered [lindex $item 2]
+        }
     }
     return $ordered
 }

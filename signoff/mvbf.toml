@@ -1,4 +1,4 @@
-include = "signoff/mvbf.limits.toml"
+include = ["signoff/mvbf.limits.toml", "signoff/mvbf.power.toml"]
 design = "design.json"
 
 [files]
@@ -13,6 +13,21 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
+
+# The drop is judged at FF, where the cells draw the most current, with the
+# sustained workload's activity.
+[power]
+mode = "func"
+corner = "FF"
+workload = "test=workload"
+
+# The averaged vector is at most 32,762 in magnitude and a V entry at least
+# -2^19, so the sum of eight products rounds to at most 524,192, below the
+# 20-bit limit, and g never saturates.
+[[coverage.exclude]]
+module = "mvbf_wgt"
+text = ["if (g_rounded[20] != g_rounded[19])", "g_value = g_rounded[20] ? 20'h80000 : 20'h7FFFF;"]
+reason = "g cannot leave the 20-bit range for any bank contents, so its saturation is unreachable"
 
 [[mode]]
 name = "func"
