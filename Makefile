@@ -222,3 +222,39 @@ handoff: final
 	    $(OPENROAD) scripts/handoff_sdc.tcl
 	$(HANDOFF) $(OPENROAD) scripts/handoff.tcl
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/mvbf.gds
+
+# layout targets that the sign-off command does not judge: utilization, SLVT
+# share, clock skew and insertion, the exchange's slack and wire share, and
+# clock slew where an SDC limits it
+LAYOUT ?= $(RESULTS)/6_final.odb
+LAYOUT_SPEF ?= $(HANDOFF_DIR)/mvbf_SS.spef
+REPORT_LAYOUT = ODB=$(LAYOUT) SDC=flow/mvbf_func.sdc MODE_SDCS="flow/mvbf_func.sdc flow/mvbf_shift.sdc" \
+    SPEF_SLOW=$(LAYOUT_SPEF) SPEF_FAST=$(LAYOUT_SPEF) LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MVBF_FUNC_SDC=$(ROOT)/flow/mvbf_func.sdc
+
+.PHONY: report-layout test-report-layout
+report-layout:
+	mkdir -p $(REPORTS)
+	$(REPORT_LAYOUT) $(OPENROAD) scripts/report_layout.tcl > $(REPORTS)/layout.rpt; \
+	    status=$$?; cat $(REPORTS)/layout.rpt; exit $$status
+
+test-report-layout:
+	$(REPORT_LAYOUT) TMPDIR=$(FLOW_WORK) sh scripts/test_report_layout.sh $(LAYOUT)
+
+# The whole sign-off: the flow to GDS, the hand-off views, every check of the
+# sign-off command in both modes at SS and FF, and the project's own scripts
+# with the bad inputs that each must fail. Every part runs, and the target
+# fails if any part failed.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := report-layout test-report-layout scan-shift test-scan-shift xcheck test-xcheck \
+    test-bench-faults test-power-sources
+
+.PHONY: signoff
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	signoff run signoff/mvbf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
