@@ -378,6 +378,35 @@ In the ``shift`` mode both clocks are timed as one 10.0 ns tester clock and
 every port has 4.0 ns outside. Chains 0 to 6 are on ``core_clk`` and chain 7
 on ``apb_pclk``, and no chain crosses between them.
 
+Inside each chain's band the flops of one clock gate are stitched one after
+another, because two flops behind the same gate share their clock path down
+to the gate's own small tree and their shift path then needs no hold buffer.
+
+Clock tree
+~~~~~~~~~~
+
+Both clocks enter on the west edge. ``core_clk`` drives 235 clock gates
+(``ICGx1``), about 400 free registers and the four SRAMs. The tree builder
+treats the gates like macros: it builds one tree to the gates and the free
+registers, and a small tree behind each gate. The gates are clustered by up
+to twelve within 60 um, which kept the trunk three buffers deep. The tree is
+of LVT buffers (BUFx4, BUFx8 and BUFx12), estimated as M5 wire and routed on
+M4 to M7.
+
+The builder balances the gate groups only coarsely. On run 7 the mean
+arrival of a group at SS ranged from 465 to 655 ps, while the flops inside
+each group were within 20 ps of each other. After the tree is built,
+``flow/balance.tcl`` therefore measures every group's mean arrival with
+propagated clocks and puts buffers ahead of each early group's gate (ahead of
+the leaf buffer for free registers) until all groups are within about 20 ps.
+That took 1,583 buffers in six passes on run 7 and raised the insertion
+delay to about 690 ps at SS.
+
+The SRAM clock pins are taken off ``core_clk`` before the tree is built,
+because the builder would give macros a tree of their own and clock them
+well ahead of the registers. Afterwards each SRAM joins the nearest leaf net
+that drives free registers, so it sees their latency.
+
 Floorplan
 ---------
 
