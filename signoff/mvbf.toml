@@ -1,5 +1,7 @@
 include = ["signoff/mvbf.limits.toml", "signoff/mvbf.power.toml"]
 design = "design.json"
+# About 85,000 cells and four SRAMs, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/mvbf/base/1_2_yosys.v"
