@@ -39,6 +39,11 @@ sdc = ["flow/mvbf_func.sdc"]
 name = "shift"
 sdc = ["flow/mvbf_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "LOADING, KEEP and APPLY use bits 15:0 at most, and unused register bits ignore writes"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
