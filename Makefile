@@ -243,9 +243,11 @@ test-report-layout:
 
 # The whole sign-off: the flow to GDS, the hand-off views, every check of the
 # sign-off command in both modes at SS and FF, and the project's own scripts
-# with the bad inputs that each must fail. Every part runs, and the target
-# fails if any part failed.
+# with the bad inputs that each must fail. The sign-off command runs beside
+# the project's scripts to save time. Every part runs, and the target fails
+# if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 OWN_CHECKS := report-layout test-report-layout scan-shift test-scan-shift xcheck test-xcheck \
     test-bench-faults test-power-sources
 
@@ -253,8 +255,10 @@ OWN_CHECKS := report-layout test-report-layout scan-shift test-scan-shift xcheck
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run signoff/mvbf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/mvbf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_WORK)/signoff.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
+	wait $$run || { echo "make signoff: the sign-off run failed"; status=1; }; \
+	cat $(FLOW_WORK)/signoff.log; \
 	exit $$status
