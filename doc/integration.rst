@@ -9,8 +9,9 @@ APB clock and resets.
 Outline and pins
 ----------------
 
-The figures below are from placement run 2 (``runs/place-02-first.rst``). The
-outline is fixed at RTL freeze, which has not been declared yet.
+The outline was set by placement run 2 and is fixed from RTL freeze on,
+which was declared with the first routed run (run 8). The core lies 2.16 um
+inside the die on every side, from (2.16, 2.16) to (412.29, 80.73) um.
 
 ============================  ==========================================
 item                          value
@@ -61,6 +62,10 @@ interface      outside, func   outside, shift
 
 Port delays count from the mean clock arrival at the block's registers, so
 the chip must balance its clock to the block's inputs against that arrival.
+The ``core_clk`` insertion delay inside the block is large, about 690 ps at
+SS on the clock tree of run 7, because every clock gate group is padded to
+the latest one (see the specification, section Clock tree). The hand-off
+Liberty models carry it in their clock-to-output and setup arcs.
 
 Resets and test
 ---------------

@@ -402,6 +402,16 @@ the leaf buffer for free registers) until all groups are within about 20 ps.
 That took 1,583 buffers in six passes on run 7 and raised the insertion
 delay to about 690 ps at SS.
 
+The layout report (``scripts/report_layout.tcl``) holds the tree to two
+targets of the project's own. The 5% early and late derates put 10% of every
+unshared clock path into a path's skew, and across the block boundary the
+whole insertion delay is unshared, so 10% of it should fit in the 30 ps setup
+uncertainty: at most 300 ps of insertion. Port budgets count from the mean
+arrival and a register may lie one setup uncertainty either side of it, so
+the arrivals at the registers may spread over 60 ps. For ``apb_pclk`` the
+same rules give 3,000 ps and 600 ps. The balanced tree meets the spread but
+not the insertion, which is listed as open.
+
 The SRAM clock pins are taken off ``core_clk`` before the tree is built,
 because the builder would give macros a tree of their own and clock them
 well ahead of the registers. Afterwards each SRAM joins the nearest leaf net

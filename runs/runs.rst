@@ -1,0 +1,49 @@
+Runs
+====
+
+Every run goes through synthesis, floorplan, global placement, repair_design,
+detailed placement and repair_timing on 4 threads, with scan flops, clock
+gates, 5% derates and the specification's uncertainty in place. Up to run 6
+the timing is the func mode at SS (setup) and at SS and FF (hold), with ideal
+clocks and placement parasitics, and overflow is from a global route of the
+placed database. Runs 7 and 8 go on to the clock tree and routing, and their
+row gives the last stage reached. The SRAM views are typical only and carry
+the 10% derate.
+
+=====  ======================  ==========  =======  =================  ========  ======  ============
+run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow  DRC     cell area
+=====  ======================  ==========  =======  =================  ========  ======  ============
+2      placement, repaired     +2.2        0        +10.3 / n.r.       0         n.r.    14,817 um2
+3      placement, repaired     +1.4        0        +13.0 / n.r.       0         n.r.    14,860 um2
+4      placement, repaired     +19.3       0        +12.0 / +0.9       0         n.r.    14,778 um2
+5      global placement        stopped     n.r.     n.r.               n.r.      n.r.    n.r.
+6      placement, repaired     +46.3       0        +10.0 / +1.2       0         n.r.    14,782 um2
+7      placement, repaired     +74.2       0        +1.0 / n.r.        n.r.      n.r.    14,787 um2
+7      global routing          +1.4        0        +10.0 / n.r.       0         n.r.    16,224 um2
+8      global routing          +0.1        0        +10.0 / n.r.       0         n.r.    n.r.
+8      detailed routing        stopped     n.r.     n.r.               n.r.      30,578  n.r.
+=====  ======================  ==========  =======  =================  ========  ======  ============
+
+Run 8's DRC count is the detailed router's after its first pass, when the
+run was stopped.
+
+n.r. is not run. Run 1 tried the scripts on the units of that afternoon and
+is described in its own record only.
+
+=====  =================  ============  =====  ===============  ==================
+run    cells synthesized  cells placed  SLVT   exchange slack   angle unit slack
+=====  =================  ============  =====  ===============  ==================
+2      74,423             71,542        3.8%   +677 ps          +16.8 ps
+3      74,762             71,769        4.5%   +688 ps          +71.7 ps
+4      73,883             70,918        4.2%   +702 ps          +37.3 ps
+6      73,883             70,905        4.2%   +714 ps          +46.3 ps
+7      74,283             71,229        5.2%   +716 ps          n.r.
+8      74,279             n.r.          4.8%   +635 ps          n.r.
+=====  =================  ============  =====  ===============  ==================
+
+The records are place-01 to place-06, run-07-first-layout and
+run-08-signoff. The RTL changed between runs 2, 3 and 4, and again for run 7
+(a registered reset copy in each unit), so their figures also follow the
+units' own changes. Runs 4 and 6 used the same RTL, and runs 7 and 8 the
+frozen RTL. At global routing the hold figure is the repair's own, against
+its margin of 10 ps.
