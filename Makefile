@@ -33,7 +33,7 @@ FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),floorplan,flow/set_rc.tcl flow/mv
 GPLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),placement,flow/scan_stitch.tcl flow/supplies.tcl)
 PLACE_KEY := $(call stage_key,$(GPLACE_KEY),placement,)
 CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/pre_cts.tcl flow/post_cts.tcl flow/balance.tcl)
-GRT_KEY := $(call stage_key,$(CTS_KEY),routing,)
+GRT_KEY := $(call stage_key,$(CTS_KEY),routing,flow/pre_grt.tcl)
 ROUTE_KEY := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),routing,)
 FINAL_KEY := $(call stage_key,$(ROUTE_KEY),finishing,)
 
@@ -146,6 +146,7 @@ report-place:
 # placement picture under a virtual display
 image:
 	ODB=$(PLACED) IMAGE=$(IMAGE) xvfb-run -a openroad -no_init -gui scripts/layout_image.tcl
+	convert $(IMAGE) -resize 1600x -colors 32 PNG8:$(IMAGE)
 
 IMAGE ?= runs/mvbf_place.png
 

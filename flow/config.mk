@@ -76,3 +76,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MVBF_ROOT)/flow/post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(MVBF_ROOT)/flow/pre_grt.tcl

@@ -59,7 +59,22 @@ with the platform's flat adjustment of 0.25 on every layer, and the second
 pass was still at 23,437 violations after 24 minutes. The next run holds
 back M2 (0.6) and M3 (0.4) and frees M4 to M7 (0.15) in global routing
 (``flow/pre_grt.tcl``), so that the detailed router starts from guides that
-it can keep.
+it can keep. Global routing of run 8's clock-tree database with these
+settings was tried beside the detailed route:
+
+=========  ==================  ==================
+layer      demand, 0.25 flat   demand, 0.6/0.4/0.15
+=========  ==================  ==================
+M2         270,492             169,788
+M3         255,743             236,727
+M4         151,409             230,857
+M5         56,372              84,520
+M6         74,345              90,163
+M7         6,979               12,081
+=========  ==================  ==================
+
+Overflow stayed at 0 and the wire grew from 607.6 to 614.8 mm. It has not
+been routed in detail yet.
 
 What was not run
 ----------------
