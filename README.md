@@ -9,7 +9,7 @@ Jacobi rotations, and applies the projected minimum-variance weight to give
 one 24-bit sample a depth on a 32-bit AXI4-Stream port. Registers are on a
 32-bit APB port with its own 100 MHz clock.
 
-![routed layout](runs/layout.png)
+![layout after global routing](runs/layout.png)
 
 Run 8 after global routing (414 x 83 um), with the registers of each unit
 highlighted: the four SRAMs at the south edge on the west with the ring and
