@@ -73,8 +73,23 @@ M6         74,345              90,163
 M7         6,979               12,081
 =========  ==================  ==================
 
-Overflow stayed at 0 and the wire grew from 607.6 to 614.8 mm. It has not
-been routed in detail yet.
+Overflow stayed at 0 and the wire grew from 607.6 to 614.8 mm. Setup after
+repair was +0.2 ps, and hold took 1,417 buffers. Its first detailed-routing
+pass (44.7 minutes on 8 threads) left 24,424 violations, a fifth fewer than
+30,578, but M2 still holds most of them::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0   1073      0    128      0    170      0     11
+    Metal Spacing      309    460      0   1040      0    619      0     86
+    Recheck             23   4639      0   2857      0    729      0    125
+    Short                0   1170     24    253     11    541     18    124
+    eolKeepOut           0   7722      0    508      0   1031      0     72
+
+So the M2 violations come mostly from the cells' own pin access rather than
+from through traffic. What is dense there has still to be found from the
+violation map (the eigen engine's middle band, with the lanes' multipliers,
+the balancing and the hold buffers, is the first place to look). The run was
+stopped after that pass.
 
 What was not run
 ----------------

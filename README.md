@@ -91,7 +91,8 @@ in CI, and the flow runs from a clean checkout through global routing with
 no overflow and no setup or hold miss on placement parasitics. Detailed
 routing of run 8 left 30,578 violations after its first pass, 70% of them
 on M2, and was stopped with the session. `flow/pre_grt.tcl` now holds M2
-and M3 back in global routing for the next run. Until a routed database
+and M3 back in global routing, which brought the first pass to 24,424, still
+mostly M2 end-of-line keep-outs near cell pins. Until a routed database
 exists, the hand-off views, the whole `make signoff`, IR drop, DRC and LVS
 have not run.
 
