@@ -76,6 +76,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MVBF_ROOT)/flow/post_cts.tcl
-
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(MVBF_ROOT)/flow/pre_grt.tcl
+# A pass of the detailed router over the whole block takes about 45 minutes
+# on 8 threads, so the router stops after 30 passes instead of 64 and the
+# layout goes on to sign-off with whatever violations are left, where they
+# are counted. For the same reason antenna repair re-routes at most twice.
+export DETAILED_ROUTE_END_ITERATION = 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
