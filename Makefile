@@ -35,16 +35,17 @@ PLACE_KEY := $(call stage_key,$(GPLACE_KEY),placement,)
 CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/pre_cts.tcl flow/post_cts.tcl flow/balance.tcl)
 GRT_KEY := $(call stage_key,$(CTS_KEY),routing,flow/pre_grt.tcl)
 ROUTE_KEY := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),routing,)
-FINAL_KEY := $(call stage_key,$(ROUTE_KEY),finishing,)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY),routing,flow/eco.tcl)
+FINAL_KEY := $(call stage_key,$(ECO_KEY),finishing,)
 
 # A stage clears its own stamp and those of every stage after it.
-STAGES := synth floorplan gplace place cts grt route final
+STAGES := synth floorplan gplace place cts grt route eco final
 define restart
 	mkdir -p $(STAMPS)
 	cd $(STAMPS) && rm -f $(foreach s,$(wordlist $(1),9,$(STAGES)),$(s)-*)
 endef
 
-.PHONY: synth floorplan gplace place cts grt route final ci-place early check-floorplan test-check-floorplan report-place image clean-flow
+.PHONY: synth floorplan gplace place cts grt route eco final ci-place early check-floorplan test-check-floorplan report-place image clean-flow
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
@@ -53,6 +54,7 @@ place: $(STAMPS)/place-$(PLACE_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 grt: $(STAMPS)/grt-$(GRT_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
+eco: $(STAMPS)/eco-$(ECO_KEY)
 final: $(STAMPS)/final-$(FINAL_KEY)
 
 $(STAMPS)/synth-$(SYNTH_KEY):
@@ -92,13 +94,28 @@ $(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
 
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	$(call restart,7)
+	rm -f $(RESULTS)/5_route_drt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# metal fill, final report with extraction, netlist and GDS
-$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+# Timing ECO on the routed database (flow/eco.tcl), from the router's own
+# result, which is kept as 5_route_drt.odb. Without a violation it passes
+# the database on unchanged.
+$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(call restart,8)
+	test -f $(RESULTS)/5_route_drt.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
+	ODB_IN=$(RESULTS)/5_route_drt.odb ODB_OUT=$(RESULTS)/5_route.odb SPEF_OUT=$(RESULTS)/5_route_eco.spef \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    MVBF_FLOW_SDC=$(ROOT)/flow/mvbf_flow.sdc MVBF_FUNC_SDC=$(ROOT)/flow/mvbf_func.sdc \
+	    DONT_USE_CELLS="$(DONT_USE)" \
+	    openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco.tcl > $(REPORTS)/eco.log 2>&1; \
+	    status=$$?; grep '^eco' $(REPORTS)/eco.log; exit $$status
+	touch $@
+
+# metal fill, final report with extraction, netlist and GDS
+$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
+	$(call restart,9)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
