@@ -35,7 +35,7 @@ PLACE_KEY := $(call stage_key,$(GPLACE_KEY),placement,)
 CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/pre_cts.tcl flow/post_cts.tcl flow/balance.tcl)
 GRT_KEY := $(call stage_key,$(CTS_KEY),routing,flow/pre_grt.tcl)
 ROUTE_KEY := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),routing,)
-ECO_KEY := $(call stage_key,$(ROUTE_KEY),routing,flow/eco.tcl)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY),routing,flow/eco_extract.tcl flow/eco.tcl)
 FINAL_KEY := $(call stage_key,$(ECO_KEY),finishing,)
 
 # A stage clears its own stamp and those of every stage after it.
@@ -100,12 +100,15 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	touch $@
 
 # Timing ECO on the routed database (flow/eco.tcl), from the router's own
-# result, which is kept as 5_route_drt.odb. Without a violation it passes
-# the database on unchanged.
+# result, which is kept as 5_route_drt.odb, with its parasitics extracted in
+# a session of their own (flow/eco_extract.tcl). Without a violation it
+# passes the database on unchanged.
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(call restart,8)
 	test -f $(RESULTS)/5_route_drt.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
-	ODB_IN=$(RESULTS)/5_route_drt.odb ODB_OUT=$(RESULTS)/5_route.odb SPEF_OUT=$(RESULTS)/5_route_eco.spef \
+	ODB_IN=$(RESULTS)/5_route_drt.odb SPEF_OUT=$(RESULTS)/5_route_eco.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco_extract.tcl > $(REPORTS)/eco_extract.log 2>&1
+	ODB_IN=$(RESULTS)/5_route_drt.odb ODB_OUT=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/5_route_eco.spef \
 	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    MVBF_FLOW_SDC=$(ROOT)/flow/mvbf_flow.sdc MVBF_FUNC_SDC=$(ROOT)/flow/mvbf_func.sdc \
 	    DONT_USE_CELLS="$(DONT_USE)" \

@@ -1,13 +1,13 @@
 # Timing ECO on the routed block
-# openroad -threads N -exit flow/eco.tcl, with ODB_IN, ODB_OUT, SPEF_OUT,
+# openroad -threads N -exit flow/eco.tcl, with ODB_IN, ODB_OUT, SPEF,
 # SLOW_LIBS, FAST_LIBS, PLATFORM_DIR, MVBF_FLOW_SDC, MVBF_FUNC_SDC
 # and DONT_USE_CELLS set.
 #
-# The routed database is extracted and timed at SS and FF. If every path
-# meets setup and hold, the database is written unchanged. Where setup is
-# missed, the LVT cells on each violating path become their SLVT twins, which
-# have the same footprint and pins, so no wire changes and the extracted
-# parasitics stand. The result is timed again and written.
+# The routed database is timed at SS and FF with its extracted parasitics.
+# If every path meets setup and hold, the database is written unchanged.
+# Where setup is missed, the LVT cells on each violating path become their
+# SLVT twins, which have the same footprint and pins, so no wire changes and
+# the extracted parasitics stand. The result is timed again and written.
 #
 # What this OpenROAD did on a small routed test block (ORFS's gcd on ASAP7):
 # repair_timing's setup moves stopped with RSZ-0074 (a global route that
@@ -16,7 +16,7 @@
 # block and left 5,299 violations. Hold misses are therefore reported here
 # and not repaired.
 
-foreach name {ODB_IN ODB_OUT SPEF_OUT SLOW_LIBS FAST_LIBS PLATFORM_DIR
+foreach name {ODB_IN ODB_OUT SPEF SLOW_LIBS FAST_LIBS PLATFORM_DIR
               MVBF_FLOW_SDC MVBF_FUNC_SDC DONT_USE_CELLS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "ERROR $name is not set"
@@ -29,15 +29,6 @@ foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ODB_IN)
 set block [ord::get_db_block]
-
-# ASAP7 has one set of extraction rules, so both corners read one SPEF.
-proc extract {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-}
 
 proc slacks {label} {
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -90,8 +81,10 @@ proc swap_vt {} {
 }
 
 # The SDC takes its port delays from the built tree, timed with the
-# extracted parasitics, so it is read after them.
-extract $::env(SPEF_OUT)
+# extracted parasitics, so it is read after them. The SPEF comes from
+# flow/eco_extract.tcl, run on the same database in a session of its own.
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
 set ::clock_tree_built 1
 source $::env(MVBF_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -102,11 +95,6 @@ if {$setup >= 0 && $hold >= 0} {
     write_db $::env(ODB_OUT)
     exit 0
 }
-
-# The router's callbacks need global routing set up, or a master swap
-# crashes. With every net wired it routes none of them.
-pin_access
-global_route
 
 if {$setup < 0} {
     utl::report "eco: [swap_vt] cells swapped to SLVT"
