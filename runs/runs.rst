@@ -6,7 +6,7 @@ detailed placement and repair_timing on 4 threads, with scan flops, clock
 gates, 5% derates and the specification's uncertainty in place. Up to run 6
 the timing is the func mode at SS (setup) and at SS and FF (hold), with ideal
 clocks and placement parasitics, and overflow is from a global route of the
-placed database. Runs 7 and 8 go on to the clock tree and routing, and their
+placed database. Runs 7 to 9 go on to the clock tree and routing, and their
 row gives the last stage reached. The SRAM views are typical only and carry
 the 10% derate.
 
@@ -22,10 +22,15 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 7      global routing          +1.4        0        +10.0 / n.r.       0         n.r.    16,224 um2
 8      global routing          +0.1        0        +10.0 / n.r.       0         n.r.    n.r.
 8      detailed routing        stopped     n.r.     n.r.               n.r.      30,578  n.r.
+9      global routing          +0.2        0        +10.0 / n.r.       0         n.r.    n.r.
+9      routed, after ECO       +1.2        0        n.r. / -5.4        n.r.      0       n.r.
 =====  ======================  ==========  =======  =================  ========  ======  ============
 
 Run 8's DRC count is the detailed router's after its first pass, when the
-run was stopped.
+run was stopped. Run 9's last row is the ECO stage's timing of the extracted
+layout with the flow's constraints (setup over SS and FF, hold at FF), and
+the DRC count is the detailed router's; the sign-off figures are in its
+record.
 
 n.r. is not run. Run 1 tried the scripts on the units of that afternoon and
 is described in its own record only.
@@ -39,11 +44,12 @@ run    cells synthesized  cells placed  SLVT   exchange slack   angle unit slack
 6      73,883             70,905        4.2%   +714 ps          +46.3 ps
 7      74,283             71,229        5.2%   +716 ps          n.r.
 8      74,279             n.r.          4.8%   +635 ps          n.r.
+9      74,279             n.r.          4.9%   +594 ps          n.r.
 =====  =================  ============  =====  ===============  ==================
 
-The records are place-01 to place-06, run-07-first-layout and
-run-08-signoff. The RTL changed between runs 2, 3 and 4, and again for run 7
+The records are place-01 to place-06, run-07-first-layout,
+run-08-signoff and run-09-routed. The RTL changed between runs 2, 3 and 4, and again for run 7
 (a registered reset copy in each unit), so their figures also follow the
-units' own changes. Runs 4 and 6 used the same RTL, and runs 7 and 8 the
+units' own changes. Runs 4 and 6 used the same RTL, and runs 7 to 9 the
 frozen RTL. At global routing the hold figure is the repair's own, against
 its margin of 10 ps.

@@ -9,37 +9,40 @@ Jacobi rotations, and applies the projected minimum-variance weight to give
 one 24-bit sample a depth on a 32-bit AXI4-Stream port. Registers are on a
 32-bit APB port with its own 100 MHz clock.
 
-![layout after global routing](runs/layout.png)
+![routed layout](runs/layout.png)
 
-Run 8 after global routing (414 x 83 um), with the registers of each unit
-highlighted: the four SRAMs at the south edge on the west with the ring and
-covariance unit around them, the column banks and lanes in the middle, and
-the weight unit on the east.
+Run 9's routed layout (414 x 83 um), cells only, with the registers of each
+unit highlighted: the four SRAMs at the south edge on the west with the ring
+and covariance unit around them, the column banks and lanes in the middle,
+and the weight unit on the east.
 
 ## Targets and results
 
-The block is not signed off. It has been placed, given a balanced clock
-tree and routed globally from a clean checkout (run 8), but detailed routing
-has not finished, so nothing below rests on extracted parasitics and the
-whole sign-off run has not been made.
+The block is not signed off. Run 9 took it from a clean checkout to a
+routed, filled layout with GDS, and the whole sign-off run ended in
+SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure.
+Figures are run 9's, on extracted parasitics, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | WNS +0.1 ps after repair at global routing, placement parasitics | `runs/run-08-signoff.rst` |
-| hold at SS and FF | 0 | repaired to the flow's 10 ps margin at global routing | `runs/run-08-signoff.rst` |
-| exchange, one cycle at SS | 1.0 ns | 236.7 ps, slack +635.2 ps, wire 2.8% of the path (global routing, placement parasitics) | `runs/run-08-signoff.rst` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +1.2 ps (after the ECO's Vt swap of 47 cells; -43.1 ps before it) | `runs/run-09-routed.rst` |
+| hold in func at SS, TT and FF | 0 | -5.4 ps at SS, -5.2 ps at FF, 4 to 8 endpoints, not met | `runs/run-09-routed.rst` |
+| hold in shift | 0 | -350.6 ps at SS on paths between the two clocks, not met | `runs/run-09-routed.rst` |
+| exchange, one cycle at SS | 1.0 ns | 288.3 ps, slack +593.5 ps, wire 4.9% of the path | `runs/run-09-routed.rst` |
 | cycles per sample, sustained run | at most 4,096 | 1,757 | bench `test=workload` |
-| placed cells | about 50,000 | 71,229 (74,283 after synthesis), not met | `runs/run-07-first-layout.rst` |
-| SLVT share of cells | at most 35% | 4.8% | `runs/run-08-signoff.rst` |
-| utilization at the floorplan | 46% | 46% at the floorplan, 49.2% after the tree and repair | `runs/run-08-signoff.rst` |
-| core_clk skew (project's target) | 60 ps | 56.7 ps at SS, 47.8 ps at FF | `runs/run-08-signoff.rst` |
-| core_clk insertion (project's target) | 300 ps | 696.4 ps at SS, 464.0 ps at FF, not met | `runs/run-08-signoff.rst` |
-| global routing overflow | 0 | 0 (18.1% of the tracks) | `runs/run-08-signoff.rst` |
+| placed cells | about 50,000 | 71,229 after placement (run 7), 82,180 movable cells after repair at global routing (run 9), not met | `runs/run-07-first-layout.rst` |
+| SLVT share of cells | at most 35% | 4.9% | `runs/run-09-routed.rst` |
+| utilization | 46% at the floorplan | 49.1% routed | `runs/run-09-routed.rst` |
+| core_clk skew (project's target) | 60 ps | 105.2 ps at SS, 61.5 ps at FF, not met | `runs/run-09-routed.rst` |
+| core_clk insertion (project's target) | 300 ps | 617.4 ps at SS, 371.1 ps at FF, not met | `runs/run-09-routed.rst` |
+| clock slew at TT (sign-off) | 60 ps | 127.9 ps on 15 of 9,613 clock pins, not met | `runs/run-09-routed.rst` |
+| detailed routing | no violation | 0 after five passes (3 h 12 min on 8 threads) | `runs/run-09-routed.rst` |
+| static IR drop per rail | at most 3% | 0.55% VDD, 0.50% VSS (first sign-off run of run 9) | `runs/run-09-routed.rst` |
+| power, sustained workload at FF | - | 36.6 mW (first sign-off run of run 9) | `runs/run-09-routed.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make ci-function` |
-| line and branch coverage | 90% | passes | `make ci-function` |
-| gatesim, equiv, rtl, crossings, size | sign-off | pass on run 7's clock-tree database | `runs/run-07-first-layout.rst` |
-| static IR drop per rail | at most 3% | not run: needs the routed layout | |
-| DRC, LVS, extracted timing, power | sign-off | not run: detailed routing did not finish | `runs/run-08-signoff.rst` |
+| line and branch coverage | 90% | 100% of lines, 99.4% of branches | `make ci-function` |
+| gatesim, equiv, rtl, crossings, size, power, IR | sign-off | pass | `runs/run-09-routed.rst` |
+| DRC, routing rules and LVS | sign-off | pass (second sign-off run of run 9) | `runs/run-09-routed.rst` |
 
 ## Layout of the repository
 
@@ -49,7 +52,7 @@ whole sign-off run has not been made.
 | `model/` | bit-exact reference model in Python, and the generator of the test cases |
 | `tb/` | self-checking top-level testbench, the four-state check and the scan shift bench |
 | `tests/cases/` | generated test inputs and expected outputs, and the bad inputs of the project's checks |
-| `flow/` | constraints by mode and the Tcl flow (floorplan, grid, scan, clock tree, balancing) |
+| `flow/` | constraints by mode and the Tcl flow (floorplan, grid, scan, clock tree, balancing, global-routing layers, timing ECO) |
 | `scripts/` | the project's own checks and reports, and the hand-off view scripts |
 | `signoff/` | sign-off configuration, the specification's locked limits, feed points and open items |
 | `doc/` | specification (`spec.rst`), interface, design review and integration notes |
@@ -67,7 +70,7 @@ that it uses and checks that the others are present.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: lock, design, bench, coverage and mutants by `signoff`, the four-state check and its bad inputs, the flow through global placement with its checks, and the early sign-off run |
-| `make final` | synthesis, floorplan, placement, clock tree, routing, fill and GDS, each stage redone when the content of its inputs changes |
+| `make final` | synthesis, floorplan, placement, clock tree, routing, the timing ECO, fill and GDS, each stage redone when the content of its inputs changes |
 | `make handoff` | LEF, Liberty at SS and FF, netlists, SPEF and SDC by mode, and the GDS |
 | `make signoff` | the whole flow, the hand-off views, the whole sign-off run and every project check with its bad inputs |
 
@@ -82,28 +85,35 @@ exchange's slack and wire share, clock slew where an SDC limits it),
 ## Status
 
 RTL freeze is declared with this state of the repository: the RTL is the
-one that runs 7 and 8 were built from, and later changes need a reason from
+one that runs 7 to 9 were built from, and later changes need a reason from
 a report, a review or a failing test. The outline is fixed with it: die
 414.45 x 82.89 um, core from (2.16, 2.16) to (412.29, 80.73) um.
 
 The testbench (twelve runs), coverage, mutants and the four-state check pass
-in CI, and the flow runs from a clean checkout through global routing with
-no overflow and no setup or hold miss on placement parasitics. Detailed
-routing of run 8 left 30,578 violations after its first pass, 70% of them
-on M2, and was stopped with the session. `flow/pre_grt.tcl` now holds M2
-and M3 back in global routing, which brought the first pass to 24,424, still
-mostly M2 end-of-line keep-outs near cell pins. Until a routed database
-exists, the hand-off views, the whole `make signoff`, IR drop, DRC and LVS
-have not run.
+in CI. Run 9 routed the block with no router violation, and `make signoff`
+ran on it: the stages up to the clock tree come from run 8's clean clone
+(same content keys), the rest was built there with the committed flow. The
+first sign-off run of run 9 read a database whose wires the ECO stage had
+damaged (the extraction inside it rewrote them); the stage now extracts in a
+session of its own, the layout was finished again and the sign-off run repeated. The
+figures and the misses of both runs are in `runs/run-09-routed.rst`.
 
 Open items with their figures are in `signoff/pending`: the cell count over
-the plan, and the `core_clk` insertion delay over the project's 300 ps.
+the plan, `core_clk` insertion and skew over the project's targets, hold in
+func (about 5 ps on a few endpoints) and in shift (paths between the two
+clocks, which need a written exception), clock slew on one leaf, slew on 24
+scan inputs and the unbuffered scan outputs. The ECO stage mends setup by
+Vt swaps only and reports hold: in this OpenROAD, repair_timing on a routed
+database stopped or crashed, and incremental routing after a hold repair
+re-routed the whole test block with thousands of violations.
+
 The placement stage's own hold repair still picks HB4xp67 buffers (24 on
 run 7), although `*xp*` cells are on the don't-use list, because the flow's
-placement repair step does not apply that list. Two of the 30 drawn mutants survive, and by reasoning (not by proof) no
-port behaviour can tell either from the design: `mac_group[0]` stuck in the
-covariance unit's group 10 compare differs only at group 11, where the
-operand registers do not load, and the engine's output gate stuck open
-changes `eig_data` only in cycles without `eig_valid`, which the weight unit
-does not read. `scripts/test_bench_faults.sh` plants two faults that
-the bench must catch and runs in `make signoff`.
+placement repair step does not apply that list. Two of the 30 drawn mutants
+survive, and by reasoning (not by proof) no port behaviour can tell either
+from the design: `mac_group[0]` stuck in the covariance unit's group 10
+compare differs only at group 11, where the operand registers do not load,
+and the engine's output gate stuck open changes `eig_data` only in cycles
+without `eig_valid`, which the weight unit does not read.
+`scripts/test_bench_faults.sh` plants two faults that the bench must catch
+and runs in `make signoff`.
