@@ -11,8 +11,10 @@ RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 # stock metrics report took over ten minutes at the clock tree, and the
 # project's own reports give the figures, so it is skipped.
 NUM_CORES := 4
-# Detailed routing is most of the run, so it gets more threads of its own.
-ROUTE_CORES := 8
+# Detailed routing is most of the run, so it gets more threads of its own:
+# run 9's router took 3 h 12 min on 8 threads with a peak of 29.9 GB, so it
+# runs on 12 of the machine's 15 cores, alone.
+ROUTE_CORES := 12
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDF*_ASAP7_75t_SL ICG* DFFHQx4_* DFF*_ASAP7_75t_SL
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \

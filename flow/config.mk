@@ -50,8 +50,14 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.512
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(MVBF_ROOT)/flow/pdn.tcl
-export HOLD_SLACK_MARGIN = 10
+# Run 9 repaired hold to 10 ps over at global routing and still ended 4.8 to
+# 5.4 ps short at TT, SS and FF on extracted wires, so repair aims 20 ps over.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+# Run 9's extracted wires put 24 scan inputs at 0.336 to 0.363 ns against the
+# 0.32 ns limit at SS, which repair had met on estimated wires, so repair
+# aims 20% under every slew limit.
+export SLEW_MARGIN = 20
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(MVBF_ROOT)/flow/scan_stitch.tcl

@@ -1,9 +1,15 @@
 # SRAMs onto the register tree
 
-# Each SRAM clock pin joins the leaf net nearest to it whose loads are
-# ungated register clock pins, so that it sees the latency of the flops that
-# launch its address and capture its data.
+# Each SRAM clock pin takes the latency of the register leaf nearest to it,
+# whose loads are ungated register clock pins, so that it sees the latency of
+# the flops that launch its address and capture its data. Joined to that leaf
+# itself, two SRAM pins and their wire on one leaf of run 9 gave its 15 flops
+# a clock slew of 127.9 ps at TT against the 60 ps limit. So each SRAM pin
+# gets a leaf buffer of its own beside it, driven from the net that drives
+# the chosen leaf's buffer: one buffer level from the same branch, as for the
+# flops, and no SRAM load on a register leaf.
 set block [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 # the clock port's net above a leaf, through buffers only
 proc tree_root {net} {
@@ -21,6 +27,7 @@ proc tree_root {net} {
     }
 }
 
+set sram_serial 0
 foreach entry $::mvbf_sram_clocks {
     lassign $entry name root
     set inst [$block findInst $name]
@@ -50,8 +57,25 @@ foreach entry $::mvbf_sram_clocks {
     if {$best eq ""} {
         utl::error FLW 912 "post_cts.tcl: no register leaf for $name"
     }
-    $pin connect $best
-    utl::report [format "post_cts: %s clk on %s, driver %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+    set branch [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $sram_master "clkbuf_sram_[incr sram_serial]"]
+    set leaf [odb::dbNet_create $block "clknet_sram_$sram_serial"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $leaf
+    $pin connect $leaf
+    # beside the SRAM edge nearest to its clock pin, for detailed placement
+    # to legalize
+    set box [$inst getBBox]
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 2000}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 1000}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 2000}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 1000}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] - bx by
+    $buffer setLocation [expr {int($bx)}] [expr {int($by)}]
+    $buffer setPlacementStatus PLACED
+    utl::report [format "post_cts: %s clk on %s from %s, beside the leaf %s %.1f um away" \
+        $name [$buffer getName] [$branch getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # Port budgets count from the built tree, so the constraints are read again

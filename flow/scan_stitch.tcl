@@ -119,7 +119,11 @@ proc output_net {inst} {
     return [$iterm getNet]
 }
 
-# Drive a scan output port from the chain's last flop instead of its tie.
+# Drive a scan output port from the chain's last flop instead of its tie,
+# through the port's buffer. A port that the flow left without one, since a
+# tie drove it, gets a buffer at its pin, so that every port meets a buffer
+# before logic (sign-off's port_buffers item; in run 9 all 8 scan_out ports
+# were driven straight from their last flop).
 proc drive_output {bterm net} {
     set port_net [$bterm getNet]
     foreach term [$port_net getITerms] {
@@ -132,7 +136,21 @@ proc drive_output {bterm net} {
             return $tie_net
         }
     }
-    $bterm connect $net
+    set block [ord::get_db_block]
+    set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $bterm connect $out
+    # at the pin, moved inside the core, for detailed placement to legalize
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 1000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::report "scan_stitch: [$bterm getName] driven through $name"
     return $port_net
 }
 
