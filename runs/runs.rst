@@ -24,13 +24,15 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 8      detailed routing        stopped     n.r.     n.r.               n.r.      30,578  n.r.
 9      global routing          +0.2        0        +10.0 / n.r.       0         n.r.    n.r.
 9      routed, after ECO       +1.2        0        n.r. / -5.4        n.r.      0       n.r.
+10     global routing          +4.0        0        +20.0 / n.r.       0         n.r.    n.r.
+10     routed, after ECO       +5.1        0        n.r. / +0.4        n.r.      0       11,662 um2
 =====  ======================  ==========  =======  =================  ========  ======  ============
 
 Run 8's DRC count is the detailed router's after its first pass, when the
-run was stopped. Run 9's last row is the ECO stage's timing of the extracted
+run was stopped. The last rows of runs 9 and 10 are is the ECO stage's timing of the extracted
 layout with the flow's constraints (setup over SS and FF, hold at FF), and
-the DRC count is the detailed router's; the sign-off figures are in its
-record.
+the DRC count is the detailed router's; the sign-off figures are in their
+records, and run 10's cell area is the sign-off command's.
 
 n.r. is not run. Run 1 tried the scripts on the units of that afternoon and
 is described in its own record only.
@@ -45,11 +47,13 @@ run    cells synthesized  cells placed  SLVT   exchange slack   angle unit slack
 7      74,283             71,229        5.2%   +716 ps          n.r.
 8      74,279             n.r.          4.8%   +635 ps          n.r.
 9      74,279             n.r.          4.9%   +594 ps          n.r.
+10     74,279             71,265        4.5%   +572 ps          n.r.
 =====  =================  ============  =====  ===============  ==================
 
 The records are place-01 to place-06, run-07-first-layout,
-run-08-signoff and run-09-routed. The RTL changed between runs 2, 3 and 4, and again for run 7
+run-08-signoff, run-09-routed and run-10-release. The RTL changed between runs 2, 3 and 4, and again for run 7
 (a registered reset copy in each unit), so their figures also follow the
-units' own changes. Runs 4 and 6 used the same RTL, and runs 7 to 9 the
+units' own changes. Runs 4 and 6 used the same RTL, and runs 7 to 10 the
 frozen RTL. At global routing the hold figure is the repair's own, against
-its margin of 10 ps.
+its margin (10 ps, and 20 ps in run 10). Run 10 is one whole
+``make signoff`` from a clean checkout.

@@ -11,38 +11,41 @@ one 24-bit sample a depth on a 32-bit AXI4-Stream port. Registers are on a
 
 ![routed layout](runs/layout.png)
 
-Run 9's routed layout (414 x 83 um), cells only, with the registers of each
+Run 10's routed layout (414 x 83 um), cells only, with the registers of each
 unit highlighted: the four SRAMs at the south edge on the west with the ring
 and covariance unit around them, the column banks and lanes in the middle,
 and the weight unit on the east.
 
 ## Targets and results
 
-The block is not signed off. Run 9 took it from a clean checkout to a
-routed, filled layout with GDS, and the whole sign-off run ended in
+The block is not signed off. Run 10 is one whole `make signoff` from a
+clean checkout: synthesis to GDS, the hand-off views, the whole sign-off run
+in both modes at SS, TT and FF, and the project's own scripts. It ended in
 SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure.
-Figures are run 9's, on extracted parasitics, unless the row says otherwise.
+Figures are run 10's, on extracted parasitics, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | +1.2 ps (after the ECO's Vt swap of 47 cells; -43.1 ps before it) | `runs/run-09-routed.rst` |
-| hold in func at SS, TT and FF | 0 | -5.4 ps at SS, -5.2 ps at FF, 4 to 8 endpoints, not met | `runs/run-09-routed.rst` |
-| hold in shift | 0 | -350.6 ps at SS on paths between the two clocks, not met | `runs/run-09-routed.rst` |
-| exchange, one cycle at SS | 1.0 ns | 288.3 ps, slack +593.5 ps, wire 4.9% of the path | `runs/run-09-routed.rst` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +5.1 ps (after the ECO's Vt swap of 58 cells; -58.6 ps before it) | `runs/run-10-release.rst` |
+| hold in func at SS, TT and FF | 0 | +15.1 ps at SS, +9.7 ps at TT, +0.4 ps at FF | `runs/run-10-release.rst` |
+| hold in shift | 0 | -45.9 ps at SS on 2 endpoints (reset ports into their synchronizers), not met | `runs/run-10-release.rst` |
+| exchange, one cycle at SS | 1.0 ns | 272.0 ps, slack +572.4 ps, wire 0.6% of the path | `runs/run-10-release.rst` |
 | cycles per sample, sustained run | at most 4,096 | 1,757 | bench `test=workload` |
-| placed cells | about 50,000 | 71,229 after placement (run 7), 82,180 movable cells after repair at global routing (run 9), not met | `runs/run-07-first-layout.rst` |
-| SLVT share of cells | at most 35% | 4.9% | `runs/run-09-routed.rst` |
-| utilization | 46% at the floorplan | 49.1% routed | `runs/run-09-routed.rst` |
-| core_clk skew (project's target) | 60 ps | 105.2 ps at SS, 61.5 ps at FF, not met | `runs/run-09-routed.rst` |
-| core_clk insertion (project's target) | 300 ps | 617.4 ps at SS, 371.1 ps at FF, not met | `runs/run-09-routed.rst` |
-| clock slew at TT (sign-off) | 60 ps | 127.9 ps on 15 of 9,613 clock pins, not met | `runs/run-09-routed.rst` |
-| detailed routing | no violation | 0 after five passes (3 h 12 min on 8 threads) | `runs/run-09-routed.rst` |
-| static IR drop per rail | at most 3% | 0.55% VDD, 0.50% VSS (first sign-off run of run 9) | `runs/run-09-routed.rst` |
-| power, sustained workload at FF | - | 36.6 mW (first sign-off run of run 9) | `runs/run-09-routed.rst` |
+| placed cells | about 50,000 | 71,265 after placement, 88,420 after repair at global routing (run 10), not met | `runs/run-10-release.rst` |
+| SLVT share of cells | at most 35% | 4.5% | `runs/run-10-release.rst` |
+| utilization | 46% at the floorplan | 50.5% routed | `runs/run-10-release.rst` |
+| core_clk skew (project's target) | 60 ps | 108.2 ps at SS, not met; 57.6 ps at FF | `runs/run-10-release.rst` |
+| core_clk insertion (project's target) | 300 ps | 648.0 ps at SS, 385.7 ps at FF, not met | `runs/run-10-release.rst` |
+| clock slew at TT (sign-off) | 60 ps | 67.6 ps on 9 of 9,613 clock pins, not met | `runs/run-10-release.rst` |
+| port-register skew at SS in func (sign-off) | 50 ps | 51.9 ps on 3 of 565 port registers, not met | `runs/run-10-release.rst` |
+| detailed routing | no violation | 0 after seven passes (2 h 34 min on 12 threads) | `runs/run-10-release.rst` |
+| static IR drop per rail | at most 3% | 0.83% VDD, 0.49% VSS | `runs/run-10-release.rst` |
+| power, sustained workload at FF | - | 37.1 mW | `runs/run-10-release.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make ci-function` |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches | `make ci-function` |
-| gatesim, equiv, rtl, crossings, size, power, IR | sign-off | pass | `runs/run-09-routed.rst` |
-| DRC, routing rules and LVS | sign-off | pass (second sign-off run of run 9) | `runs/run-09-routed.rst` |
+| gatesim, equiv, rtl, crossings, size, power, IR | sign-off | pass | `runs/run-10-release.rst` |
+| DRC, routing rules and LVS | sign-off | pass | `runs/run-10-release.rst` |
+| data slew, port buffers (sign-off) | sign-off | pass | `runs/run-10-release.rst` |
 
 ## Layout of the repository
 
@@ -85,27 +88,25 @@ exchange's slack and wire share, clock slew where an SDC limits it),
 ## Status
 
 RTL freeze is declared with this state of the repository: the RTL is the
-one that runs 7 to 9 were built from, and later changes need a reason from
+one that runs 7 to 10 were built from, and later changes need a reason from
 a report, a review or a failing test. The outline is fixed with it: die
 414.45 x 82.89 um, core from (2.16, 2.16) to (412.29, 80.73) um.
 
 The testbench (twelve runs), coverage, mutants and the four-state check pass
-in CI. Run 9 routed the block with no router violation, and `make signoff`
-ran on it: the stages up to the clock tree come from run 8's clean clone
-(same content keys), the rest was built there with the committed flow. The
-first sign-off run of run 9 read a database whose wires the ECO stage had
-damaged (the extraction inside it rewrote them); the stage now extracts in a
-session of its own, the layout was finished again and the sign-off run repeated. The
-figures and the misses of both runs are in `runs/run-09-routed.rst`.
+in CI. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted,
+in a fresh clone whose `build/` folder began empty, in 5 hours 11 minutes:
+every stage to GDS, the hand-off views, every check of the sign-off command
+in both modes at SS, TT and FF, and the project's own scripts with their
+bad inputs. Its figures and misses are in `runs/run-10-release.rst`.
 
 Open items with their figures are in `signoff/pending`: the cell count over
 the plan, `core_clk` insertion and skew over the project's targets, hold in
-func (about 5 ps on a few endpoints) and in shift (paths between the two
-clocks, which need a written exception), clock slew on one leaf, slew on 24
-scan inputs and the unbuffered scan outputs. The ECO stage mends setup by
-Vt swaps only and reports hold: in this OpenROAD, repair_timing on a routed
-database stopped or crashed, and incremental routing after a hold repair
-re-routed the whole test block with thousands of violations.
+shift on the two reset ports (45.9 ps at SS), clock slew on one leaf
+(67.6 ps at TT against 60 ps) and the skew of three port registers (51.9 ps
+at SS against 50 ps). The ECO stage mends setup by Vt swaps only and
+reports hold: in this OpenROAD, repair_timing on a routed database stopped
+or crashed, and incremental routing after a hold repair re-routed the
+whole test block with thousands of violations.
 
 The placement stage's own hold repair still picks HB4xp67 buffers (24 on
 run 7), although `*xp*` cells are on the don't-use list, because the flow's
