@@ -140,7 +140,11 @@ hold misses in shift, data slew on scan inputs and the unbuffered scan
 outputs. Clock slew fell from 127.9 to 67.6 ps and moved to another leaf:
 a leaf buffer of the ``u_cov.u_vector_gate`` tree drives flops 75 to 100 um
 away. The port-register skew in func at SS (51.9 ps, 43.4 ps in run 9) is a
-new miss. The rows of ``signoff/pending`` now name the misses that remain.
+new miss. The rows of ``signoff/pending`` now name the misses that remain:
+with them, ``signoff run signoff/mvbf.toml --only slack,clocks,electrical``
+on run 10's layout (a clone of the same commit beside run 10's build
+folder, 16 minutes) gave electrical PASS, and slack and clocks OPEN, with
+every failing item under its row.
 
 The project's own scripts, in the same ``make signoff``: scan shift passed
 (1,605 shift cycles through all eight chains of 9,613 flops of the final
