@@ -37,11 +37,14 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
+# The outline was frozen at RTL freeze, sized at 46% utilization for the
+# frozen netlist, so it no longer follows the netlist. A margin of 2.16 um
+# puts the south core edge on the M4 track grid and on the rows, so the
+# SRAMs sit flush with it and their pins stay on track.
+export DIE_AREA = 0 0 414.450 82.890
+export CORE_AREA = 2.160 2.160 412.290 80.730
 export MVBF_UTILIZATION = 46
 export MVBF_ASPECT = 5
-# A margin of 2.16 um puts the south core edge on the M4 track grid and on
-# the rows, so the SRAMs sit flush with it and their pins stay on track.
-export MVBF_CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(MVBF_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL = $(MVBF_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(MVBF_ROOT)/flow/scan_swap.tcl

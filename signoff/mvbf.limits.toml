@@ -76,3 +76,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 4096
+
+# outline fixed at RTL freeze: 414.45 x 82.89 um (5:1), 46% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 34353
+max = 34355
