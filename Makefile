@@ -15,6 +15,9 @@ NUM_CORES := 4
 # run 9's router took 3 h 12 min on 8 threads with a peak of 29.9 GB, so it
 # runs on 12 of the machine's 15 cores, alone.
 ROUTE_CORES := 12
+# Global placement took 21.6 of CI's 36 minutes on 4 threads. On 12 it took
+# 20.2 minutes in run 11, since its timing repair runs on one thread.
+GPLACE_CORES := 12
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDF*_ASAP7_75t_SL ICG* DFFHQx4_* DFF*_ASAP7_75t_SL
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
@@ -32,10 +35,10 @@ comma := ,
 stage_key = $(shell cd $(ROOT) && sh scripts/stage_key.sh '$(1)' '$(2)' $(3))
 SYNTH_KEY := $(call stage_key,$(NUM_CORES) $(DONT_USE),design$(comma)synthesis,$(RTL))
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),floorplan,flow/set_rc.tcl flow/mvbf_flow.sdc flow/mvbf_func.sdc flow/floorplan.tcl flow/zones.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl)
-GPLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),placement,flow/scan_stitch.tcl flow/supplies.tcl)
-PLACE_KEY := $(call stage_key,$(GPLACE_KEY),placement,)
-CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/pre_cts.tcl flow/post_cts.tcl flow/balance.tcl)
-GRT_KEY := $(call stage_key,$(CTS_KEY),routing,flow/pre_grt.tcl)
+GPLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY) $(GPLACE_CORES),placement,flow/scan_stitch.tcl flow/supplies.tcl)
+PLACE_KEY := $(call stage_key,$(GPLACE_KEY),placement,flow/place_repair.tcl)
+CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/pre_cts.tcl flow/post_cts.tcl flow/balance.tcl flow/stage_slack.tcl)
+GRT_KEY := $(call stage_key,$(CTS_KEY),routing,flow/pre_grt.tcl flow/post_grt.tcl)
 ROUTE_KEY := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),routing,)
 ECO_KEY := $(call stage_key,$(ROUTE_KEY),routing,flow/eco_extract.tcl flow/eco.tcl)
 FINAL_KEY := $(call stage_key,$(ECO_KEY),finishing,)
@@ -73,7 +76,7 @@ $(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
 
 $(STAMPS)/gplace-$(GPLACE_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	$(call restart,3)
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) NUM_CORES=$(GPLACE_CORES) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 # Timing repair after detailed placement, whose result the clock tree
@@ -176,10 +179,15 @@ clean-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/mvbf/$(VARIANT) $(FLOW_WORK)/logs/asap7/mvbf/$(VARIANT) \
 	    $(FLOW_WORK)/reports/asap7/mvbf/$(VARIANT) $(FLOW_WORK)/objects/asap7/mvbf/$(VARIANT) $(STAMPS)
 
-# CI: the function checks by signoff, then the flow through global placement
-# with its checks and the early sign-off run on the placed database
-.PHONY: ci ci-function
-ci: ci-function xcheck test-xcheck ci-place early
+# CI: the function checks by signoff and the four-state check beside
+# synthesis, then the flow through global placement with its checks and the
+# early sign-off run on the placed database
+.PHONY: ci ci-function ci-rtl
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function ci-rtl synth
+	$(MAKE) --no-print-directory -j 2 ci-place early
+
+ci-rtl: xcheck test-xcheck
 
 ci-function:
 	signoff lock
@@ -246,12 +254,27 @@ handoff: final
 	$(HANDOFF) $(OPENROAD) scripts/handoff.tcl
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/mvbf.gds
 
+# the hand-off views read back as chip integration reads them, against the
+# final database and the sign-off run's port timing, and the bad views that
+# the read-back must fail
+READBACK = HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(FINAL_ODB) LIBS="$(SLOW_LIBS)" \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SIGNOFF_DIR=build/signoff/mvbf \
+    POWER_SOURCES=signoff/mvbf.power.toml WORK=$(FLOW_WORK)/handoff_readback
+.PHONY: handoff-readback test-handoff-readback
+handoff-readback:
+	$(READBACK) $(OPENROAD) scripts/handoff_readback.tcl
+
+test-handoff-readback:
+	$(READBACK) sh scripts/test_handoff_readback.sh
+
 # layout targets that the sign-off command does not judge: utilization, SLVT
 # share, clock skew and insertion, the exchange's slack and wire share, and
 # clock slew where an SDC limits it
 LAYOUT ?= $(RESULTS)/6_final.odb
 LAYOUT_SPEF ?= $(HANDOFF_DIR)/mvbf_SS.spef
-REPORT_LAYOUT = ODB=$(LAYOUT) SDC=flow/mvbf_func.sdc MODE_SDCS="flow/mvbf_func.sdc flow/mvbf_shift.sdc" \
+# core_clk's insertion limit is the specification's 400 ps, set by the time
+# the clock takes to cross the block (Clock tree), not the derived 300 ps.
+REPORT_LAYOUT = INSERTION_MAX_PS_core_clk=400 ODB=$(LAYOUT) SDC=flow/mvbf_func.sdc MODE_SDCS="flow/mvbf_func.sdc flow/mvbf_shift.sdc" \
     SPEF_SLOW=$(LAYOUT_SPEF) SPEF_FAST=$(LAYOUT_SPEF) LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MVBF_FUNC_SDC=$(ROOT)/flow/mvbf_func.sdc
 
@@ -264,6 +287,21 @@ report-layout:
 test-report-layout:
 	$(REPORT_LAYOUT) TMPDIR=$(FLOW_WORK) sh scripts/test_report_layout.sh $(LAYOUT)
 
+# the exchange paths between bank pairs, with their wire share
+REPORT_EXCHANGE = ODB=$(LAYOUT) SPEF=$(LAYOUT_SPEF) SDC=flow/mvbf_func.sdc LIBS="$(SLOW_LIBS)"
+.PHONY: report-exchange test-report-exchange
+report-exchange:
+	mkdir -p $(REPORTS)
+	$(REPORT_EXCHANGE) $(OPENROAD) scripts/report_exchange.tcl > $(REPORTS)/exchange.rpt; \
+	    status=$$?; cat $(REPORTS)/exchange.rpt; exit $$status
+
+test-report-exchange:
+	mkdir -p $(REPORTS)
+	env $$(grep -v '^#' tests/cases/exchange_margin.env) $(REPORT_EXCHANGE) $(OPENROAD) \
+	    scripts/report_exchange.tcl > $(REPORTS)/exchange_margin.log; \
+	    if [ $$? -eq 0 ]; then echo "exchange_margin passed the report"; exit 1; fi; \
+	    grep -F "FAIL $$(sed -n 's/^# expect: //p' tests/cases/exchange_margin.env)" $(REPORTS)/exchange_margin.log
+
 # The whole sign-off: the flow to GDS, the hand-off views, every check of the
 # sign-off command in both modes at SS and FF, and the project's own scripts
 # with the bad inputs that each must fail. The sign-off command runs beside
@@ -271,8 +309,8 @@ test-report-layout:
 # if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-OWN_CHECKS := report-layout test-report-layout scan-shift test-scan-shift xcheck test-xcheck \
-    test-bench-faults test-power-sources
+OWN_CHECKS := report-layout test-report-layout report-exchange test-report-exchange scan-shift \
+    test-scan-shift xcheck test-xcheck test-bench-faults test-power-sources test-handoff-readback
 
 .PHONY: signoff
 signoff: final
@@ -283,5 +321,6 @@ signoff: final
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	wait $$run || { echo "make signoff: the sign-off run failed"; status=1; }; \
+	$(MAKE) --no-print-directory handoff-readback || { echo "make signoff: handoff-readback failed"; status=1; }; \
 	cat $(FLOW_WORK)/signoff.log; \
 	exit $$status

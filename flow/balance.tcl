@@ -1,11 +1,14 @@
 # Clock gate groups balanced
 
-# The tree builder balances the branches behind the 235 clock gates only
-# coarsely: on the first tree the gate groups of core_clk arrived between 436
-# and 573 ps, while each group kept within 20 ps. That spread cost over 7,000
-# hold buffers on the scan paths. Each group therefore gets a chain of
-# buffers ahead of its clock gate (or, for free registers, ahead of its leaf
-# buffer) until its mean arrival is within a few ps of the latest group.
+# The tree builder leaves the gate groups of core_clk spread by the depth of
+# the small tree behind each gate: one buffer level for 20 flops, three for
+# the 720 of u_cov.u_matrix_gate. Padding every group to the latest one took
+# run 10's insertion to about 690 ps at SS, and every ps of unshared latency
+# costs setup and hold margin through the 5% derates. The latest groups are
+# therefore first moved up the tree: a group's pin (its gate's clock input,
+# or for free registers the input of their leaf buffer) is joined to the net
+# above the buffer that drives it, which saves that buffer's delay. Only then
+# are the early groups padded with buffers up to the new latest group.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set clock_name core_clk
@@ -73,6 +76,77 @@ proc groups {clock_name} {
     return $means
 }
 
+# the net above the buffer that drives a group pin, if that buffer is a
+# tree buffer with another tree buffer above it and no more than a few loads
+proc parent_net {block key} {
+    lassign [split $key /] inst_name pin_name
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set source [$driver getInst]
+    if {![string match clkbuf_* [$source getName]]} { return "" }
+    set above [[$source findITerm A] getNet]
+    set upper [$above getFirstOutput]
+    if {$upper eq "NULL" || ![string match clkbuf_* [[$upper getInst] getName]]} { return "" }
+    if {[llength [$above getITerms]] > 16} { return "" }
+    return $above
+}
+
+# A buffer left without loads goes, with its net.
+proc move_pin {block key net} {
+    lassign [split $key /] inst_name pin_name
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    if {[llength [$old getITerms]] == 1} {
+        set driver [[$old getFirstOutput] getInst]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        return ""
+    }
+    return $old
+}
+
+# A leaf buffer of free registers can also drive clock gates, whose groups
+# any delay ahead of it would move as well. Its registers then get a buffer
+# of their own first, which is the group's pin from there on.
+set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+proc own_leaf {block master key serial} {
+    lassign [split $key /] inst_name pin_name
+    set leaf [$block findInst $inst_name]
+    if {![string match BUF* [[$leaf getMaster] getName]]} { return $key }
+    set net [[$leaf findITerm Y] getNet]
+    set flops {}
+    set shared 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        if {[string match *DF* [[[$term getInst] getMaster] getName]]} {
+            lappend flops $term
+        } else {
+            set shared 1
+        }
+    }
+    if {!$shared || ![llength $flops]} { return $key }
+    set buffer [odb::dbInst_create $block $master "clkleaf_$serial"]
+    set out [odb::dbNet_create $block "clkleaf_net_$serial"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    set sum_x 0
+    set sum_y 0
+    foreach term $flops {
+        $term disconnect
+        $term connect $out
+        lassign [[$term getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+    $buffer setPlacementStatus PLACED
+    return "clkleaf_$serial/A"
+}
+
 # one more buffer ahead of a group pin
 proc add_delay {block master key serial} {
     lassign [split $key /] inst_name pin_name
@@ -91,25 +165,116 @@ proc add_delay {block master key serial} {
     $buffer setPlacementStatus PLACED
 }
 
+# Groups within the window of the latest move up one level a pass, while
+# that still brings the latest group down.
+# A pass that makes the latest group later is undone, unless it removed a
+# buffer.
+set window 20e-12
+set best ""
+set moves {}
+for {set pass 1} {$pass <= 5} {incr pass} {
+    estimate_parasitics -placement
+    set means [groups $clock_name]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    utl::report [format "balance: move pass %d, latest group at %.1f ps" $pass [expr {$latest * 1e12}]]
+    if {$best ne "" && $latest > $best} {
+        set undone 0
+        foreach move $moves {
+            lassign $move key old
+            if {$old eq ""} continue
+            move_pin $block $key $old
+            incr undone
+        }
+        utl::report "balance: move pass [expr {$pass - 1}] undone on $undone group pins"
+        break
+    }
+    if {$best ne "" && $latest > $best - 5e-12} break
+    set best $latest
+    set moves {}
+    dict for {key mean} $means {
+        if {$latest - $mean > $window} continue
+        set above [parent_net $block $key]
+        if {$above eq ""} continue
+        lappend moves [list $key [move_pin $block $key $above]]
+    }
+    utl::report "balance: move pass $pass moved [llength $moves] group pins up one level"
+    if {![llength $moves]} break
+}
+
+# A group's padding buffer, if one drives its pin.
+proc padding {block key} {
+    lassign [split $key /] inst_name pin_name
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkdelay_* [[$driver getInst] getName]]} { return "" }
+    return [$driver getInst]
+}
+
+proc remove_delay {block key buffer} {
+    lassign [split $key /] inst_name pin_name
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$pin getNet]
+    $pin disconnect
+    $pin connect [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# Early groups are padded up to the latest group without padding. Padded
+# groups never set the target, because a buffer can overshoot by half a
+# step and a target that followed them would ratchet up pass by pass. A
+# group that overshoots by more than the tolerance loses its last buffer.
+# Padding buffers are legalized before each pass measures, since a chain
+# that detailed placement spreads over several rows is slower than placed.
 set serial 0
+set total 0
 for {set pass 1} {$pass <= 6} {incr pass} {
+    detailed_placement
     estimate_parasitics -placement
     set means [groups $clock_name]
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    utl::report [format "balance: pass %d, %d groups from %.1f to %.1f ps" $pass [dict size $means] [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
-    set added 0
+    set target $earliest
     dict for {key mean} $means {
-        set short [expr {$latest - $mean}]
+        if {[string match clkleaf_* $key] || [padding $block $key] ne ""} continue
+        if {$mean > $target} { set target $mean }
+    }
+    utl::report [format "balance: pass %d, %d groups from %.1f to %.1f ps, target %.1f ps" \
+        $pass [dict size $means] [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$target * 1e12}]]
+    set added 0
+    set removed 0
+    dict for {key mean} $means {
+        set short [expr {$target - $mean}]
+        if {$short < -$tolerance} {
+            set buffer [padding $block $key]
+            if {$buffer ne ""} {
+                remove_delay $block $key $buffer
+                incr removed
+            }
+            continue
+        }
         if {$short <= $tolerance} continue
         set count [expr {max(1, int($short / $step))}]
+        set own [own_leaf $block $split_master $key [incr serial]]
+        if {$own ne $key} {
+            set key $own
+            incr count -1
+            incr added
+        }
         for {set i 0} {$i < $count} {incr i} {
             add_delay $block $delay_master $key [incr serial]
             incr added
         }
     }
-    utl::report "balance: pass $pass added $added buffers"
-    if {$added == 0} break
+    utl::report "balance: pass $pass added $added buffers and removed $removed"
+    incr total [expr {$added - $removed}]
+    if {$added == 0 && $removed == 0} break
 }
-utl::report "balance: $serial delay buffers in all"
+utl::report "balance: $total buffers in all"
 detailed_placement
+
+# the groups as they are left
+estimate_parasitics -placement
+set means [groups $clock_name]
+utl::report [format "balance: %d groups from %.1f to %.1f ps" [dict size $means] \
+    [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e12}]]

@@ -53,9 +53,6 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.512
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(MVBF_ROOT)/flow/pdn.tcl
-# Run 9 repaired hold to 10 ps over at global routing and still ended 4.8 to
-# 5.4 ps short at TT, SS and FF on extracted wires, so repair aims 20 ps over.
-export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 # Run 9's extracted wires put 24 scan inputs at 0.336 to 0.363 ns against the
 # 0.32 ns limit at SS, which repair had met on estimated wires, so repair
@@ -63,6 +60,7 @@ export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 20
 
 # placement
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MVBF_ROOT)/flow/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(MVBF_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(MVBF_ROOT)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(MVBF_ROOT)/flow/supplies.tcl
@@ -75,18 +73,26 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # clock tree
-# An LVT tree of strong buffers, routed on M4 to M7. The tree builder takes
-# the 235 clock gates for macros and clusters them by four, which made the
-# trunk six levels deep, so they are clustered by twelve within 60 um.
+# An LVT tree of strong buffers, routed on M4 to M7. The builder takes the
+# clock gates and the free registers as sinks of one tree (no macro tree of
+# its own for the gates, and none of its delay buffers), in clusters of at
+# most 16 within 30 um, so that no leaf reaches flops far apart. The groups
+# are balanced afterwards (flow/balance.tcl).
 export PRE_CTS_TCL = $(MVBF_ROOT)/flow/pre_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M4
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-    -macro_clustering_size 12 -macro_clustering_max_diameter 60 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+    -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
     -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
+export MVBF_CTS_HOLD_MARGIN = 0
 export POST_CTS_TCL = $(MVBF_ROOT)/flow/post_cts.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(MVBF_ROOT)/flow/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MVBF_ROOT)/flow/post_grt.tcl
+# Run 9 repaired hold to 10 ps over at global routing and still ended 4.8 to
+# 5.4 ps short at TT, SS and FF on extracted wires, so repair at global
+# routing aims 20 ps over.
+export HOLD_SLACK_MARGIN = 20
 # A pass of the detailed router over the whole block takes about 45 minutes
 # on 8 threads, so the router stops after 30 passes instead of 64 and the
 # layout goes on to sign-off with whatever violations are left, where they

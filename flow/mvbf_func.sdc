@@ -86,11 +86,12 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 set_input_delay -clock core_clk -max 400 [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay -clock apb_pclk -max 5000 [get_ports apb_presetn]
 set_input_delay -clock apb_pclk -min 0 [get_ports apb_presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
-set_false_path -hold -from [get_ports apb_presetn]
+if {![info exists ::reset_hold_timed] || !$::reset_hold_timed} {
+    set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
+}
 
 # clock crossings
 # core_clk and apb_pclk are asynchronous. Configuration and status cross as

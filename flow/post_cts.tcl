@@ -85,7 +85,15 @@ source $::env(MVBF_FLOW_SDC)
 source $::env(MVBF_ROOT)/flow/balance.tcl
 estimate_parasitics -placement
 report_clock_skew
+source $::env(MVBF_ROOT)/flow/stage_slack.tcl
+stage_slack post_cts
+
+# Hold is repaired here to the placement estimate. The larger margin answers
+# the gap between global routing's estimate and extraction, so it applies
+# at global routing only.
+set ::env(HOLD_SLACK_MARGIN) $::env(MVBF_CTS_HOLD_MARGIN)
 repair_timing_helper
 detailed_placement
+stage_slack post_cts_repair
 global_connect
 check_placement -verbose

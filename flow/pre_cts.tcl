@@ -21,3 +21,11 @@ if {[llength $::mvbf_sram_clocks] != 4} {
 foreach entry $::mvbf_sram_clocks {
     utl::report "pre_cts: [lindex $entry 0] clk taken off [lindex $entry 1]"
 }
+
+# Clock wire estimate
+
+# Run 10's extracted clock arrivals came out about 6% faster than its M5
+# estimate (648.0 against 687 ps for the latest at SS), as the router put the
+# longer clock wires on M6 and M7. The tree is therefore built and balanced
+# on an M6 estimate.
+set_wire_rc -clock -layer M6

@@ -329,13 +329,15 @@ if {!$cells} {
 # sit up to the setup uncertainty either side of it, so the spread of
 # arrivals may be twice the setup uncertainty (60 ps on core_clk). The
 # hold uncertainty bounds neither, since hold repair pads the short paths.
+# A clock can get an insertion limit of its own (INSERTION_MAX_PS_<clock>)
+# where the time to cross the block rules the derived one out.
 set sinks [all_registers -clock_pins]
 sta::worst_slack_cmd max
 foreach clock [all_clocks] {
     set name [get_name $clock]
     if {[$clock is_virtual]} continue
     set skew_max [setting SKEW_MAX_PS ""]
-    set insertion_max [setting INSERTION_MAX_PS ""]
+    set insertion_max [setting INSERTION_MAX_PS [setting INSERTION_MAX_PS_$name ""]]
     set derived ""
     if {![dict exists $setup_uncertainty $name]} {
         set derived "the SDC sets no setup uncertainty on $name"
