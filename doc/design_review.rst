@@ -7,7 +7,9 @@ cases through it by hand, recomputed its budgets and reported only faults that
 they could show. A second review of the same kind found four more cases (S1 to
 S4). The overlapped step schedule of the eigen engine (A1) and the reset
 distribution (A2) changed the plan after these reviews and were worked
-through in the same way. Each row gives the failing case, its severity, the fix that the plan or
+through in the same way. The changed clock plan, with its 400 ps insertion
+target and the balancing of the gate groups, got the same review (C1 onward).
+Each row gives the failing case, its severity, the fix that the plan or
 the specification now carries, and the test or run that covers it. Bench runs
 are named by their plusargs.
 
@@ -157,3 +159,120 @@ are named by their plusargs.
        lengths were checked against that.
      - bench ``test=reset`` and ``test=reset_sweep`` (port behaviour and
        first access after each reset); placement timing of the next run
+   * - C1
+     - The 400 ps target is below the plan's own figures. The tree builder
+       brings every gate to about the far end's arrival (286 to 317 ps at SS
+       on run 10), and the tree behind a gate of several hundred flops took
+       143 ps, so the latest group is at 286 + 143 = 429 ps to
+       317 + 143 = 460 ps before any padding. The derivation stops at 320 ps
+       because it takes two buffer levels as the deepest group, while
+       ``u_cov.u_matrix_gate`` (720 flops, 45 leaves of 16) needs three, as
+       ``flow/balance.tcl`` itself notes. Even on the derivation's own
+       figures, with its gate at the far end's 220 ps, that group is at
+       220 + 30 + 3 x 35 = 355 ps.
+     - high
+     - The derivation now ends at about 320 ps for the farthest one-level
+       register and about 313 ps for ``u_cov.u_matrix_gate`` with its three
+       levels, and the target is 400 ps. The builder's tree does not reach
+       it: on run 11's placement the groups were balanced at 421.7 to
+       451.3 ps at SS. A repeated trunk ahead of the builder and more gates
+       for the large groups are not done, and the target stays open.
+     - insertion target of the layout report on the next placement run,
+       with the latest group of each move pass in the log of
+       ``flow/balance.tcl``
+   * - C2
+     - The inputs of the floor do not match the floorplan or the flow. On the
+       414.45 x 82.89 um outline a register at the east end lies at least
+       410 + 38 = 448 um from the clock pin along a Manhattan route (38 um is
+       half the core height, which is the best pin position), not 400 um.
+       This alone puts the repeated line at 187 x 448 / 400 = 209 ps. The
+       line is of BUFx16f on M7, while the buffer list holds BUFx4 to
+       BUFx12 and the tree is estimated on M6. From the SS Liberty tables
+       and the layer RC, BUFx12 on M6 over 448 um takes about 32% longer
+       than BUFx16f on M7 over 400 um. A gate and one leaf come to 78 ps
+       (ICGx1 into one BUFx12 about 38 ps, a BUFx12 with 16 flops about
+       40 ps), which agrees with run 10's 77 ps, not the 65 ps assumed. With
+       the line at about 1.32 x 187 = 247 ps, the farthest one-level
+       register is near 247 + 35 + 78 = 360 ps, not 290 ps.
+     - medium
+     - The floor is reworked for about 450 um from the pin and 78 ps for a
+       gate and its leaf. The tree itself stays of BUFx12 estimated on M6,
+       and the specification says that it is slower than the ideal line.
+     - gate arrivals at SS from ``report_clock_skew`` after the balancing, on
+       the next placement run
+   * - C3
+     - A 60 ps spread does not bound what the derivation and the sign-off
+       need. The derivation lets a register lie one setup uncertainty
+       (30 ps) either side of the mean, and the sign-off command holds port
+       registers within 50 ps of the mean at every corner. With every
+       register at 370 ps except the output register at 430 ps, the spread
+       is 60 ps and meets the target, yet the output register is
+       almost 60 ps after the mean and fails both. The 600 ps spread of
+       ``apb_pclk`` has the same gap.
+     - medium
+     - The specification now states both limits: a spread of 60 ps and every
+       port register within 50 ps of the mean, which the sign-off command
+       checks at every corner. The layout report checks the spread only.
+     - layout report at each corner, and the port skew figure of the
+       sign-off command
+   * - C4
+     - The boundary consequence is understated. The derivation gives the
+       same 30 ps setup uncertainty both to the offset of a register from
+       the mean and to the derate. At 400 ps an ``s_axis_`` register 30 ps
+       before the mean loses 1.05 x 400 - 0.95 x 370 = 68.5 ps against ideal
+       clocks, which is 38.5 ps more than the uncertainty, not 10 ps
+       (87.5 ps at the sign-off's 50 ps). Hold is not stated at all. The
+       ports' minimum delay is 0, and the 40 ps of derate meets only the
+       8 ps hold uncertainty, so every ``s_axis_`` input needs
+       0.1 x 400 + 8 = 48 ps of minimum delay inside the block at SS, and
+       1.05 x 430 - 0.95 x 400 + 8 = 79.5 ps into a register 30 ps after the
+       mean.
+     - medium
+     - The specification now says that the 40 ps of derate comes on top of a
+       port register's offset from the mean and that the chip's port
+       budgets must leave room for both. The hold consequence is not
+       written into the budgets yet, and hold repair inside the block
+       covers the channel inputs.
+     - setup and hold of the sign-off command at SS and FF on the
+       ``s_axis_`` and ``m_axis_`` paths
+   * - C5
+     - The padding loop raises its own target and can end unbalanced. A
+       BUFx2 adds 20 to 25 ps at SS, but every group more than 13 ps short
+       gets at least one, so a group 14 ps short ends 6 to 11 ps after the
+       latest group. The leaf that is split off for free registers counts as
+       one step, yet its BUFx8 adds about 34 ps to its flops. Each pass takes
+       the latest group afresh as its target, and the groups that the last
+       pass left up to 13 ps short are then more than 13 ps short again. The
+       latest group can climb by up to 12 ps a pass (21 ps with a split),
+       up to 72 ps over the six passes. After pass 6 the loop ends without
+       an error, and the buffers of that pass are legalized but never
+       measured.
+     - high
+     - The padding target is fixed at the latest group without padding, a
+       group that overshoots by more than the tolerance loses its last
+       buffer, and the groups are measured and reported once more after
+       the last pass. The count still rounds down with at least one buffer,
+       and the loop reports rather than stops when its last pass changed
+       buffers.
+     - latest group and buffers added per pass in the log of
+       ``flow/balance.tcl``, and the insertion target of the layout report,
+       on the next placement run
+   * - C6
+     - The SRAM clocks do not follow their registers through the balancing.
+       The specification has each SRAM join a register leaf net, but the flow
+       gives each SRAM a BUFx4 of its own on the net above that leaf. Into
+       the 25 fF SRAM clock pin this buffer takes 66 ps at SS, against 41 to
+       44 ps for a leaf buffer with 16 flops, so the SRAM is 22 to 25 ps
+       later than those flops. The balancing then moves that leaf up a level
+       or pads it (run 10's groups spread from 363 to 460 ps). The SRAM
+       buffer is padded with it only if ``flow/balance.tcl`` finds the SRAM
+       clock pin as a clocked pin, and the SRAM macros' LEF declares that pin
+       USE SIGNAL.
+     - low, medium if the SRAMs are left out of the padding
+     - The specification now says that each SRAM gets a BUFx4 of its own on
+       the net above the nearest leaf and is balanced like a group. The
+       SRAM clock pin is a register clock pin to the timer, so the balancing
+       pads ahead of the SRAM's buffer as for a free leaf (seen on run 10's
+       placement). The BUFx8 is not taken up.
+     - setup and hold of the sign-off command on the SRAM pins at SS and
+       FF, on the next routed run

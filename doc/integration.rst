@@ -11,19 +11,13 @@ Outline and pins
 
 The outline was set by placement run 2 and is fixed from RTL freeze on,
 which was declared with the first routed run (run 8). The core lies 2.16 um
-inside the die on every side, from (2.16, 2.16) to (412.29, 80.73) um.
-
-============================  ==========================================
-item                          value
-============================  ==========================================
-die                           414.45 x 82.89 um
-core                          410.13 x 78.57 um
-utilization at the floorplan  46.1% (cells, taps and macros over core)
-channel pins (``s_axis_``)    north edge, M5, over the input zone
-sample pins (``m_axis_``)     south edge, M5, over the output zone
-APB, clocks, resets, scan     west edge, M4 and M6
-routing layers                M1 to M7, nothing on M8 or M9
-============================  ==========================================
+inside the die on every side, from (2.16, 2.16) to (412.29, 80.73) um, and
+the cells, taps and macros filled 46.1% of it at the floorplan. The channel
+pins face the delay-and-apodization engine on the north edge and the sample
+pins face the envelope and scan-conversion block on the south edge, while
+APB, clocks, resets and scan enter on the west edge. The die, the pins by
+edge and layer and the routing layers, as read back from the delivered
+abstract, are given in the hand-off note, section Outline and pins.
 
 The die grew from the plan's 345 x 69 um because trial synthesis gave 74,400
 cells and 14,060 um^2 of cell area, against the plan's 50,000 cells. The
@@ -33,14 +27,12 @@ Power
 -----
 
 The block's grid has M1 and M2 rails under the cell rows, M5 and M6 straps,
-and M7 straps every 10.8 um that are its supply pins (VDD and VSS
-alternating). The chip's M8 straps run across them and feed the block through
-vias where they cross. The block's drop analysis assumes M8 straps 1.6 um
-wide that alternate VDD and VSS every 5.4 um, with VDD centred at
-y = 3.6 + 10.8k um and VSS at y = 9.0 + 10.8k um from the block's lower edge,
-and the chip must align its straps so. The feed points are then the 304 VDD
-and 266 VSS crossings (``signoff/mvbf.power.toml``, written by
-``scripts/power_sources.tcl``). Each SRAM is counted at 1.5 mW, and the
+and M7 straps that are its supply pins (VDD and VSS alternating). The chip's
+M8 straps run across them and feed the block through vias where they cross.
+The block's drop analysis takes its feed points at those crossings, so the
+chip must size and place its M8 straps as the hand-off note gives (section
+Power grid). The feed points are written by ``scripts/power_sources.tcl``
+into ``signoff/mvbf.power.toml``. Each SRAM is counted at 1.5 mW, and the
 static drop must stay within 3% on each rail.
 
 Timing at the boundary
@@ -62,19 +54,19 @@ interface      outside, func   outside, shift
 
 Port delays count from the mean clock arrival at the block's registers, so
 the chip must balance its clock to the block's inputs against that arrival.
-The ``core_clk`` insertion delay inside the block is large, about 690 ps at
-SS on the clock tree of run 7, because every clock gate group is padded to
-the latest one (see the specification, section Clock tree). The hand-off
-Liberty models carry it in their clock-to-output and setup arcs.
+The ``core_clk`` insertion delay inside the block is large, because every
+clock gate group is padded to the latest one (see the specification,
+section Clock tree). Its figures at SS and FF are in the hand-off note,
+section Clocks. The hand-off Liberty models carry it in their
+clock-to-output and setup arcs.
 
 Resets and test
 ---------------
 
-``core_rst_n`` must be low for at least 45 ns and ``apb_presetn`` for at least
-54 ns, with both clocks running (see the interface document, section Resets).
-In test, ``scan_mode`` is held at 1 and bypasses the reset synchronizers,
-``scan_en`` selects shift and opens every clock gate, and the eight chains run
-from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 are on ``core_clk`` and
-chain 7 on ``apb_pclk``. The flops are SDFHx1, whose only output is QN, so
-each chain inverts data an odd or even number of times, which the test program
-must take from the chain description.
+Each reset must stay low for its minimum length with both clocks running,
+as the interface document derives it (section Resets). The lengths are
+listed in the hand-off note, section Resets and scan chains. In test,
+``scan_mode`` is held at 1 and bypasses the reset synchronizers, and
+``scan_en`` selects shift and opens every clock gate. The chains, their
+clocks, lengths and inversion are given in the hand-off note, and the test
+program must take each chain's inversion from there.

@@ -246,8 +246,9 @@ total, from one load to the next                    3,437    1,757    1,372
 The acceptance limit is 4,096 cycles a sample in the sustained run. LANES is
 chosen among 2 and 3 only, since the plan's rule of coming nearest 50,000
 placed cells would otherwise pick one lane, and the sizing decision must not
-rest on the overlap alone. Trial synthesis gave 33,700 cells for the engine
-at two lanes and 40,400 at three, so LANES is 2. The covariance unit (about
+rest on the overlap alone. At two lanes the engine has 48,764 cells in run
+10's netlist (see Size), and a third lane would add about 7,100 more, so
+LANES is 2. The covariance unit (about
 450 cycles a window) and the weight unit overlap with the engine.
 
 The angle loop runs from the last write of a pivot entry to its cosine and
@@ -331,6 +332,114 @@ words without waiting (``eig_valid`` may have gaps), and loads the next window
 only after the stream. The ring and the covariance unit share an internal
 interface of their own.
 
+Size
+----
+
+At LANES = 2 the block synthesizes to 74,279 standard cells and the four
+SRAMs. Placement leaves 71,265 cells, and after the clock tree and the hold
+repair at global routing the block has 88,420 (run 10, frozen RTL). These
+counts replace the architecture plan's estimate of about 50,500 synthesized
+and about 55,000 placed cells. The requirement's figure of about 50,000
+placed cells stays as it is, and the block does not meet it.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The flow synthesizes the block flat, and in run 10's netlist only the flops,
+clock gates and SRAMs keep their hierarchical names. Flops are counted by
+name. We count every other cell with the unit that most of its loads belong
+to, so logic counts with the registers that it feeds, and the operand muxes
+and the result stream mux count with the lanes. As a check, the same RTL
+was synthesized once more with the flow's settings but with every unit kept
+as a module of its own. That netlist has 83,494 cells, 12% more, mostly in
+the banks and operand muxes, whose selects are decoded in another unit and
+cannot be merged into the muxes.
+
+Note that ``-noabc`` in the flow's synthesis arguments only drops the ABC
+pass inside the yosys ``synth`` command. The flow maps the netlist with ABC
+afterwards all the same, and ABC buffers the nets to a fanout of ten. These
+6,390 buffers (8.6%) are part of the synthesized count, and global placement
+removes them again.
+
+=======================================  ======  =====  ============  ==========
+unit                                     plan    flops  flat netlist  units kept
+=======================================  ======  =====  ============  ==========
+control                                   1,500    347           995       1,093
+input and ring                            3,000    531         1,184       1,469
+covariance unit                           9,000  2,857        16,350      18,135
+covariance unit, four MACs                         668         8,569       8,124
+eigen engine                             32,000  4,472        48,764      55,965
+eigen engine, eight banks                 7,600  2,560         9,607      13,319
+eigen engine, lanes, operands, stream    12,600    678        15,879      18,710
+eigen engine, angle unit                 12,000    965        21,847      22,311
+eigen engine, pivots and sweep control             269         1,431       1,625
+weight unit                               5,000  1,394         6,476       6,823
+top level and port drivers                          12           510           9
+total                                    50,500  9,613        74,279      83,494
+=======================================  ======  =====  ============  ==========
+
+The plan's row for the lanes is its 6,600 for the operand muxes and 3,000
+for each lane. The parts of its engine add up to 32,200 against the 32,000
+that it gives the engine. The permutation network is wiring into the bank
+muxes, so it counts with the banks.
+
+The counts show where the plan was low:
+
+* The angle unit has 21,847 cells against 12,000. The direction of each
+  vectoring stage's second iteration is known late, so vectoring forms both
+  outcomes and picks one. Its seven two-iteration stages hold 28 four-operand
+  sums of 24 bits and take 14,471 cells and 460 flops. Rotation knows its
+  directions a stage ahead, so it has 16 sums of 19 bits and takes 6,867
+  cells and 415 flops.
+* A lane alone has about 7,100 cells against 3,000. Each of its outputs is
+  a radix-4 Booth carry-save tree of 17 rows, 37 bits wide, which comes to
+  about 2,000 XOR, XNOR and majority cells a lane besides its 300 flops. The
+  operand muxes stay within their 6,600 (4,258 when kept apart).
+* The covariance unit has 16,350 cells against 9,000. The four MACs alone
+  take 8,569, and the unit holds 2,857 flops, 720 of them in the staging
+  register.
+* The banks have 9,607 cells against 7,600. Each of the 2,560 bits chooses
+  among the load, the exchange and its lane results, and the bank outputs,
+  which feed the exchange, both operand muxes and the pivot register, carry
+  1,289 fanout buffers.
+* The ASAP7 flops have only an inverted output (``DFFHQNx1``), and 3,566
+  inverters across all units sit right behind flops.
+
+The control unit and the ring stay under their budgets. Scan flops replace
+the plain flops one for one at the floorplan, so scan adds no synthesized
+cell, but it adds hold buffers.
+
+From synthesis to routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan added about 4,500 cells for the clock tree, repair and the SRAM
+hold buffers. Run 10 added these:
+
+==================================================  =======  ======
+step in run 10                                        cells   total
+==================================================  =======  ======
+synthesis                                                    74,279
+ABC fanout buffers removed in global placement       -6,390  67,889
+buffers of timing-driven global placement            +2,876  70,765
+port and scan output buffers                           +372  71,137
+tie cells, resizing and hold repair at placement       +128  71,265
+clock tree buffers and dummy loads                   +1,991  73,256
+balancing buffers ahead of the gate groups           +1,536  74,792
+hold buffers at the clock tree                      +11,402  86,194
+hold buffers and repair at global routing            +2,226  88,420
+==================================================  =======  ======
+
+Most of the growth after placement is hold repair. Of the 13,635 hold buffers, 6,071 end
+at scan inputs, 4,355 at flop data inputs (1,526 of them behind the 256
+``s_axis_tdata`` inputs, about six a bit), 1,316 at SRAM inputs and 1,893 at
+gates. The plan had counted only the SRAM inputs. The count follows the
+repair margin. Run 9 repaired hold to 10 ps over and had 82,180 cells after
+global routing, while run 10 repaired to 20 ps over and had 88,420.
+
+At LANES = 2 the block is therefore planned at about 74,300 synthesized
+cells, about 71,300 placed cells and about 88,400 cells after the clock tree
+and hold repair.
+
 Clocks and resets
 -----------------
 
@@ -386,45 +495,77 @@ Clock tree
 ~~~~~~~~~~
 
 Both clocks enter on the west edge. ``core_clk`` drives 235 clock gates
-(``ICGx1``), about 400 free registers and the four SRAMs. The tree builder
-treats the gates like macros: it builds one tree to the gates and the free
-registers, and a small tree behind each gate. The gates are clustered by up
-to twelve within 60 um, which kept the trunk three buffers deep. The tree is
-of LVT buffers (BUFx4, BUFx8 and BUFx12), estimated as M5 wire and routed on
-M4 to M7.
+(``ICGx1``), about 400 free registers and the four SRAMs. A gate's group
+holds from 3 flops to the 720 of ``u_cov.u_matrix_gate``.
 
-The builder balances the gate groups only coarsely. On run 7 the mean
-arrival of a group at SS ranged from 465 to 655 ps, while the flops inside
-each group were within 20 ps of each other. After the tree is built,
-``flow/balance.tcl`` therefore measures every group's mean arrival with
-propagated clocks and puts buffers ahead of each early group's gate (ahead of
-the leaf buffer for free registers) until all groups are within about 20 ps.
-That took 1,583 buffers in six passes on run 7 and raised the insertion
-delay to about 690 ps at SS.
+The tree builder takes the gates' clock inputs and the free registers as
+sinks of one tree, in clusters of at most 16 sinks within 30 um, and builds
+a small tree behind each gate. Its latency balancing between gates and
+registers is off: on run 10 it put chains of up to five buffers ahead of the
+gates, and the gates then reached their groups between 465 and 655 ps at SS.
+The tree is of LVT buffers (BUFx4, BUFx8 and BUFx12), routed on M4 to M7 and
+estimated as M6 wire, since run 10's extracted arrivals came out about 6%
+faster than its M5 estimate.
+
+The depth of the tree behind a gate sets its group's latency. On run 10's
+placement the builder's tree reached the gates within 31 ps of each other
+(286 to 317 ps at SS), while the trees behind them took 77 ps for 20 flops
+and up to 143 ps for several hundred. ``flow/balance.tcl`` evens this out
+in two steps. It first moves the latest groups up the tree, joining the
+gate's clock input to the net above the buffer that drove it, as long as
+that brings the latest group down. It then pads every early group with
+BUFx2 buffers ahead of its gate, or ahead of the leaf buffer of free
+registers, until the groups are within about 20 ps at SS on placement
+parasitics. A leaf buffer of free registers that also drives gates first
+gets a buffer of its own for its registers, so that the padding does not
+reach the gates.
 
 The layout report (``scripts/report_layout.tcl``) holds the tree to two
-targets of the project's own. The 5% early and late derates put 10% of every
-unshared clock path into a path's skew, and across the block boundary the
-whole insertion delay is unshared, so 10% of it should fit in the 30 ps setup
-uncertainty: at most 300 ps of insertion. Port budgets count from the mean
-arrival and a register may lie one setup uncertainty either side of it, so
-the arrivals at the registers may spread over 60 ps. For ``apb_pclk`` the
-same rules give 3,000 ps and 600 ps. The balanced tree meets the spread but
-not the insertion, which is listed as open.
+targets of the project's own. The 5% early and late derates put 10% of
+every unshared clock path into a path's skew, and across the block boundary
+the whole insertion delay is unshared, so 10% of it should fit in the 30 ps
+setup uncertainty: at most 300 ps of insertion. Port budgets count from the
+mean arrival and a register may lie one setup uncertainty either side of
+it, so the arrivals at the registers may spread over 60 ps. The sign-off
+command holds every port register within 50 ps of the mean. For
+``apb_pclk`` the same rules give 3,000 ps and 600 ps.
+
+The insertion cannot go below the time the clock takes to cross the block.
+The clock pin is at about 17 um on the west edge, and the farthest
+registers lie about 450 um away along the rows and columns. A repeated line
+of BUFx16f on M7 covers 400 um in 187 ps at SS (three stages of 133 um,
+faster than stages of 100 or 200 um and than BUFx12 or BUFx24), which is
+about 210 ps for 450 um, and the port adds about 35 ps with the specified
+driving cell. A gate and one level of leaf buffers take about 78 ps (77 ps
+measured on run 10 for a group of 20), so the farthest register sees the
+clock at about 320 ps at the earliest. The large groups lie in the middle
+of the block, but they need two or three buffer levels behind their gates
+(up to 143 ps): ``u_cov.u_matrix_gate`` at about 220 um from the pin comes
+to about 35 + 105 + 30 + 143 = 313 ps. Every group is then balanced to the
+latest one, so 300 ps is out of reach for this netlist. The target becomes
+400 ps at SS, which leaves 80 ps for the balancing and for a tree of BUFx12
+on M4 to M7 that is slower than the ideal line. Across the boundary 10% of
+400 ps is 40 ps of derate, which comes on top of a port register's own
+offset from the mean arrival, so the chip's budgets for the block's ports
+must leave room for both.
 
 The SRAM clock pins are taken off ``core_clk`` before the tree is built,
 because the builder would give macros a tree of their own and clock them
-well ahead of the registers. Afterwards each SRAM joins the nearest leaf net
-that drives free registers, so it sees their latency.
+well ahead of the registers. Afterwards each SRAM gets a BUFx4 of its own,
+beside it, on the net above the nearest leaf of free registers, and is
+balanced like a group.
 
 Floorplan
 ---------
 
-The die is a 5:1 rectangle whose long edges face the two neighbors, sized for
-46% utilization (cells and macros over core) by the trial netlist. With the
-plan's 11,000 um^2 of cells and macros this is a core of about 23,900 um^2, or
-about 345 x 69 um. The four SRAMs take 4,520 um^2 (two of 33.25 x 46.8 um and
-two of 16.72 x 42.0 um), and the tallest leaves about 22 um of rows above it.
+The die is a 5:1 rectangle whose long edges face the two neighbors. It was
+sized at RTL freeze for 46% utilization (cells and macros over core) of the
+frozen netlist, 14,859 um^2, and is fixed at 414.45 x 82.89 um (34,354 um^2)
+with the core from (2.16, 2.16) to (412.29, 80.73) um. The flow takes these
+figures from its settings, not from the netlist. The plan's 11,000 um^2 of
+cells and macros would have given about 345 x 69 um. The four SRAMs take
+4,520 um^2 (two of 33.25 x 46.8 um and two of 16.72 x 42.0 um), and the
+tallest leaves about 32 um of rows above it.
 
 =========================  ======  ==========================================================
 zone, west to east         width   contents

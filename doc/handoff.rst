@@ -1,0 +1,286 @@
+Silicate-MVBF hand-off note
+===========================
+
+Silicate-MVBF is delivered as one flat hard macro, ``mvbf``, that the chip
+places 16 times side by side in one row. Each copy takes its own core clock
+(``core_clk``, 1.0 GHz), APB clock (``apb_pclk``, 100 MHz) and resets, and
+connects to the chip's power grid through its M7 supply pins. How the block
+is placed in the row, clocked and tested is explained in the integration
+notes. This note lists what is delivered, from which run, how far it is
+signed off and the figures that integration needs.
+
+.. note::
+
+   Every view and figure in this note comes from run 10, the whole
+   ``make signoff`` from a clean checkout of commit 3f6e3a9 (see the run
+   record of run 10). The release run will replace the commit, the run and
+   the figures.
+
+Delivered views
+---------------
+
+``make handoff`` writes the views into ``build/flow/handoff/base/`` from
+the final database of the run (``6_final.odb``).
+
+===================  ======================================================
+file                 content
+===================  ======================================================
+``mvbf.gds``         layout, top cell ``mvbf``, with the four SRAMs as
+                     black boxes (the kit has no layout for them)
+``mvbf.lef``         abstract: outline, signal pins, M7 supply pins and
+                     obstructions on M1 to M7
+``mvbf_SS.lib``      timing model at SS (0.63 V, 100 C), func mode
+``mvbf_FF.lib``      timing model at FF (0.77 V, 0 C), func mode
+``mvbf.v``           netlist for timing and simulation, without taps, fill
+                     and decaps
+``mvbf_pg.v``        netlist of every cell with VDD and VSS, for LVS and
+                     power connectivity
+``mvbf_SS.spef``     parasitics. ASAP7 has one set of extraction rules, so
+``mvbf_FF.spef``     the two files differ only in their corner name
+``mvbf_func.sdc``    constraints of the func mode, resolved on the layout
+``mvbf_shift.sdc``   constraints of the scan shift mode
+===================  ======================================================
+
+The timing models are written in the func mode only. For the shift mode the
+chip must time the block from its netlist, its SPEF and ``mvbf_shift.sdc``.
+
+Sign-off status
+---------------
+
+The block is not signed off. Run 10's sign-off run ended in SIGNOFF FAIL
+with 24 checks passed and three failed (slack, clocks and electrical). The
+electrical check failed only on two rows of the open-item list that no
+longer applied. After those rows were renewed, a repeated run of the three
+checks on the same layout gave electrical PASS and slack and clocks OPEN,
+with every failing item under its row. The open items are:
+
+==============================  ==========================  =================
+item                            measured                    limit
+==============================  ==========================  =================
+hold in shift, SS / TT / FF     -45.9 / -37.4 / -35.1 ps    0
+                                on 2 of 20,028 endpoints
+                                (``core_rst_n`` and
+                                ``apb_presetn`` into their
+                                synchronizers)
+clock slew at TT                67.6 ps on 9 of 9,613       60 ps
+                                clock pins
+port-register skew, func, SS    51.9 ps on 3 of 565         50 ps
+                                port registers
+``core_clk`` insertion          648.0 ps SS, 385.7 ps FF    300 ps (project)
+``core_clk`` skew               108.2 ps SS, 57.6 ps FF     60 ps (project)
+placed cells                    88,420                      about 50,000
+                                                            (plan)
+==============================  ==========================  =================
+
+The hold misses in shift lie on the two reset ports, which the tester holds
+inactive while it shifts. They still fail the sign-off run and are listed
+as open.
+
+The read-back of the views (section Read-back of the views) adds these
+items for integration:
+
+- The setup arcs of the timing models show 6 to 41 ps more slack at SS (4
+  to 26 ps at FF) than the sign-off run finds for the same ports. That is
+  about 5% of the capture clock's arrival inside the block, the early derate
+  that the sign-off run applies there and the model does not carry. The chip
+  must keep the port budgets of the integration notes and must not spend
+  the extra slack that the model shows. The clock-to-output arcs agree with
+  the sign-off run within 13 ps, on the pessimistic side.
+- The timing models give VDD and VSS as plain input pins without arcs,
+  not as supply pins.
+- The scan chain order and inversion are not yet among the views (section
+  Resets and scan chains).
+
+The exchange
+------------
+
+The bank-to-bank exchange of the eigen engine closes in its single cycle at
+SS with 572.4 ps of slack. Its worst path runs from bank 7 to bank 5 (entry
+7 to entry 5, as the permutation moves it), 272.0 ps from the launch clock
+pin to the capture D pin, of which 1.7 ps is wire, a share of 0.6%. We take
+the share as the sum of the net delays along the whole path, from the
+launch clock pin to the capture D pin, over that path's delay. The path is
+23.7 um long (driver to load, summed over its nets) and needs no repeater
+for its distance. Its seven buffers and inverters are six hold buffers
+(BUFx2), which hold repair put on the short exchange paths, and the INVx1
+behind the OA222x2 of the bank's D mux. The worst exchange is therefore set
+by cells and not by wire.
+
+The worst path of each direction between bank pairs differs, so each is
+given. Bank pairs lie west to east in the order (0, 1), (2, 3), (4, 5),
+(6, 7).
+
+=============  ======  ==========  ==========  =============  ===========  =========
+direction      banks   slack (ps)  delay (ps)  wire (ps)      length (um)  buffers
+                                                                           and
+                                                                           inverters
+=============  ======  ==========  ==========  =============  ===========  =========
+west           7 to 5  572.4       272.0       1.7 (0.6%)     23.7         7
+within a pair  6 to 7  588.6       261.8       0.6 (0.2%)     6.5          6
+east           2 to 4  606.2       291.7       22.7 (7.8%)    60.3         0
+=============  ======  ==========  ==========  =============  ===========  =========
+
+The eastward path is the longest and has the largest wire share, and it
+still has 606 ps of slack. Every one of the eight moves has a path, and no
+other pair of banks has a path to a D pin. These figures come from
+``scripts/report_exchange.tcl`` on the final database with the hand-off SPEF
+and the func constraints at SS. The layout report gives the same worst path
+and share.
+
+Outline and pins
+----------------
+
+The outline is the one fixed at RTL freeze, and the abstract carries it
+exactly. Every signal pin is 0.2 um deep at the die edge, on the layer's
+tracks.
+
+===================  =====  ======  ======  ============================
+pins                 count  edge    layer   position along the edge
+===================  =====  ======  ======  ============================
+``s_axis_``          260    north   M5      x = 20.27 to 174.25 um
+``m_axis_``          36     south   M5      x = 353.68 to 411.47 um
+``scan_``            18     west    M4, M6  y = 2.56 to 15.50 um
+``core_clk``,        2      west    M4, M6  y = 16.28 and 17.04 um
+``core_rst_n``
+``apb_``             83     west    M4, M6  y = 17.82 to 80.36 um
+VDD, VSS             38     M7      M7      straps across the block,
+                     each   straps          y = 2.151 to 80.739 um
+===================  =====  ======  ======  ============================
+
+The die is 414.45 x 82.89 um with its origin at the lower left. The
+obstructions cover M1 to M7 from (0, 0) to (412.29, 82.89) um, and the
+abstract has no shape on V7 or above. The east 2.16 um of the die are left
+open in the abstract because the layout has nothing there but its outline.
+
+Power grid
+----------
+
+The block's supply pins are its M7 straps, 0.544 um wide, vertical, every
+10.8 um for each net: VDD centred at x = 5.056 + 10.8k um and VSS at
+x = 4.160 + 10.8k um, k = 0 to 37. The drop analysis feeds them from the
+chip's M8 straps, which must be 1.6 um wide and lie with VDD centred at
+y = 3.6 + 10.8k um (k = 0 to 7) and VSS at y = 9.0 + 10.8k um (k = 0 to 6)
+from the block's lower edge. That gives 304 VDD and 266 VSS feed points, and
+the read-back finds each of them on a supply pin of its own net. If the
+chip's straps lie elsewhere, the feed points and the drop below no longer
+hold.
+
+The sustained workload of the testbench (1 GHz, func mode, FF) draws
+37.1 mW, with the static drop at those feed points:
+
+==========================  =========
+figure                      value
+==========================  =========
+total power                 37.1 mW
+internal                    22.7 mW
+switching                   7.8 mW
+leakage                     0.6 mW
+clock network               7.7 mW
+four SRAMs                  17.3 mW
+static drop, VDD            0.83% (6.4 mV at 0.77 V)
+static drop, VSS            0.49% (3.7 mV)
+==========================  =========
+
+The SRAM views are abstracts with typical-only timing, so the SRAM power
+and the drop are estimates. The activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+Clocks
+------
+
+The port budgets count from the mean clock arrival at the block's
+registers (integration notes, section Timing at the boundary).
+
+==============  ===========  ===========  ================  ================
+clock           mean, SS     mean, FF     latest, SS        latest, FF
+==============  ===========  ===========  ================  ================
+``core_clk``    557.0 ps     334.2 ps     648.0 ps          385.7 ps
+``apb_pclk``    141.2 ps     83.4 ps      162.7 ps          96.6 ps
+==============  ===========  ===========  ================  ================
+
+The mean arrivals are the sign-off run's, and the latest arrivals the
+layout report's. The timing models give ``core_clk`` a clock tree path of
+592.0 ps (rising) and 659.0 ps (falling) at SS and 357.1 and 372.8 ps at
+FF. A chip tool that balances on these instead of the mean arrival moves
+the port budgets by the difference, 35 to 102 ps at SS.
+
+Resets and scan chains
+----------------------
+
+===============  ================
+reset            minimum low time
+===============  ================
+``core_rst_n``   45 ns
+``apb_presetn``  54 ns
+===============  ================
+
+Both lengths hold at the nominal clocks and with both clocks running.
+The derivation of these lengths is in the interface document, section
+Resets.
+
+The scan flops are SDFHx1, whose only output is QN, so a chain inverts
+when it holds an odd number of inversions in all.
+
+=====  ========================================  ============  ======  =========
+chain  ports                                     clock         flops   inverting
+=====  ========================================  ============  ======  =========
+0      ``scan_in[0]`` to ``scan_out[0]``         ``core_clk``  1,348   no
+1      ``scan_in[1]`` to ``scan_out[1]``         ``core_clk``  1,348   no
+2      ``scan_in[2]`` to ``scan_out[2]``         ``core_clk``  1,348   no
+3      ``scan_in[3]`` to ``scan_out[3]``         ``core_clk``  1,348   no
+4      ``scan_in[4]`` to ``scan_out[4]``         ``core_clk``  1,348   no
+5      ``scan_in[5]`` to ``scan_out[5]``         ``core_clk``  1,348   no
+6      ``scan_in[6]`` to ``scan_out[6]``         ``core_clk``  1,349   yes
+7      ``scan_in[7]`` to ``scan_out[7]``         ``apb_pclk``  176     no
+=====  ========================================  ============  ======  =========
+
+The lengths and inversions are traced from the delivered netlist by
+``make scan-shift``, which also shifted 1,605 cycles through all eight
+chains in run 10. The chain order that a test program needs is in that
+target's chain description (``build/scan-shift/netlist/chains.txt``), which
+is not yet copied among the views.
+
+Registers
+---------
+
+The APB registers, their offsets, reset values and access rules are those
+of the interface document, section Registers.
+
+Read-back of the views
+----------------------
+
+``scripts/handoff_readback.tcl`` reads every view back as integration does,
+each in an OpenROAD session of its own, and fails on any mismatch or on a
+view it cannot read. The GDS is read by ``scripts/handoff_gds.py`` in
+KLayout. On run 10's views it gave:
+
+=====================  ===================================================  ======
+view                   what was checked                                     result
+=====================  ===================================================  ======
+LEF                    size against the frozen outline, every pin's edge    pass
+                       and layer against the pin plan and its place in the
+                       final database, M7 supply straps, every feed point
+                       on a strap of its net, obstructions on M1 to M7,
+                       nothing on V7 to M9
+Liberty, SS and FF     read by OpenSTA, one cell ``mvbf``, ports equal to   fail
+                       the LEF pins, core_clk clock-to-output and setup
+                       arcs against the sign-off run's port slacks
+netlists               both read and linked, the same instances, cells and  pass
+                       nets as the final database (``mvbf.v`` leaves out
+                       the 3,692 taps and 116,398 fill and decap cells),
+                       every supply pin of ``mvbf_pg.v`` on its rail
+SDC, func and shift    read on ``mvbf.v``, every one of 2,799 and 2,795     pass
+                       object queries matched
+GDS                    top cell ``mvbf``, bounding box equal to the die,    pass
+                       metal of M1 to M7 within the LEF obstructions,
+                       nothing on V7 to M9, 401 pin labels equal to the
+                       LEF pins, only the SRAMs without layout
+=====================  ===================================================  ======
+
+The Liberty comparison places each arc into the sign-off run's own budget
+(the port delay from the mean arrival, timed late, and the setup
+uncertainty) and derates the clock-to-output arcs by 5% as the chip's
+timing does for any cell. It compares the 310 core_clk arcs that have a
+figure in the sign-off run and holds them within 20 ps. It leaves out
+``core_rst_n``, which a maximum delay bounds instead of the period, the hold
+arcs and the arcs of ``apb_pclk``.
