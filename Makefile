@@ -19,7 +19,9 @@ ROUTE_CORES := 12
 # 20.2 minutes in run 11, since its timing repair runs on one thread.
 GPLACE_CORES := 12
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDF*_ASAP7_75t_SL ICG* DFFHQx4_* DFF*_ASAP7_75t_SL
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+# The flow's own step targets carry no order between them, so they run one
+# at a time even when make runs in parallel (make ci).
+ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(RTL)" SET_RC_TCL=$(ROOT)/flow/set_rc.tcl \
     SKIP_REPORT_METRICS=1
