@@ -213,6 +213,15 @@ xcheck:
 test-xcheck:
 	sh scripts/test_xcheck.sh build/xcheck/cases
 
+# formal proofs of the mutants that the sign-off mutant check leaves alive,
+# and the bad mutants that each proof must fail
+.PHONY: mutant-proofs test-mutant-proofs
+mutant-proofs:
+	sh scripts/mutant_proofs.sh build/formal/mutants
+
+test-mutant-proofs:
+	sh scripts/mutant_proofs.sh --bad build/formal/mutant-cases
+
 # planted faults that the bench must catch
 test-bench-faults:
 	JOBS=$(NUM_CORES) sh scripts/test_bench_faults.sh build/bench-faults
@@ -312,7 +321,8 @@ test-report-exchange:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS := report-layout test-report-layout report-exchange test-report-exchange scan-shift \
-    test-scan-shift xcheck test-xcheck test-bench-faults test-power-sources test-handoff-readback
+    test-scan-shift xcheck test-xcheck test-bench-faults test-power-sources test-handoff-readback \
+    mutant-proofs test-mutant-proofs
 
 .PHONY: signoff
 signoff: final
