@@ -509,16 +509,22 @@ faster than its M5 estimate.
 
 The depth of the tree behind a gate sets its group's latency. On run 10's
 placement the builder's tree reached the gates within 31 ps of each other
-(286 to 317 ps at SS), while the trees behind them took 77 ps for 20 flops
-and up to 143 ps for several hundred. ``flow/balance.tcl`` evens this out
-in two steps. It first moves the latest groups up the tree, joining the
-gate's clock input to the net above the buffer that drove it, as long as
-that brings the latest group down. It then pads every early group with
-BUFx2 buffers ahead of its gate, or ahead of the leaf buffer of free
-registers, until the groups are within about 20 ps at SS on placement
-parasitics. A leaf buffer of free registers that also drives gates first
-gets a buffer of its own for its registers, so that the padding does not
-reach the gates.
+(286 to 317 ps at SS on placement parasitics), while the trees behind them
+took 77 ps for 20 flops and up to 143 ps for several hundred.
+``flow/balance.tcl`` evens this out in two steps. It first moves the
+latest groups up the tree, joining the gate's clock input to the net above
+the buffer that drove it, as long as that brings the latest group down. It
+then pads every early group with BUFx2 buffers ahead of its gate, or ahead
+of the leaf buffer of free registers, up to the latest group that has no
+padding. A group that overshoots loses its last buffer again. A leaf buffer
+of free registers that also drives gates first gets a buffer of its own for
+its registers, so that the padding does not reach the gates.
+
+Both steps measure the groups on a global route of the whole block, which
+is routed again incrementally after every change. A first version measured
+on the M6 estimate and left the groups within 35 ps at FF, but once the
+block was globally routed they spread over 108 ps at FF, because the router
+took long clock nets partly on M4 and the estimate does not see detours.
 
 The layout report (``scripts/report_layout.tcl``) holds the tree to two
 targets of the project's own. The 5% early and late derates put 10% of

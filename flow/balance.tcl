@@ -10,6 +10,15 @@
 # above the buffer that drives it, which saves that buffer's delay. Only then
 # are the early groups padded with buffers up to the new latest group.
 set block [ord::get_db_block]
+
+# The groups are measured on global routes. Run 11's first tree, balanced
+# on an M6 estimate to a spread of 35 ps at FF, spread over 108 ps at FF
+# once globally routed, as the router took long clock nets partly on M4.
+# Each change is routed incrementally before the next measurement.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(MVBF_ROOT)/flow/pre_grt.tcl
+global_route -congestion_iterations 30
+
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set clock_name core_clk
 # A buffer of this kind adds 22 to 26 ps at SS, so a group within half of
@@ -173,10 +182,11 @@ set window 20e-12
 set best ""
 set moves {}
 for {set pass 1} {$pass <= 5} {incr pass} {
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set means [groups $clock_name]
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     utl::report [format "balance: move pass %d, latest group at %.1f ps" $pass [expr {$latest * 1e12}]]
+    global_route -start_incremental
     if {$best ne "" && $latest > $best} {
         set undone 0
         foreach move $moves {
@@ -186,9 +196,13 @@ for {set pass 1} {$pass <= 5} {incr pass} {
             incr undone
         }
         utl::report "balance: move pass [expr {$pass - 1}] undone on $undone group pins"
+        global_route -end_incremental
         break
     }
-    if {$best ne "" && $latest > $best - 5e-12} break
+    if {$best ne "" && $latest > $best - 5e-12} {
+        global_route -end_incremental
+        break
+    }
     set best $latest
     set moves {}
     dict for {key mean} $means {
@@ -198,6 +212,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
         lappend moves [list $key [move_pin $block $key $above]]
     }
     utl::report "balance: move pass $pass moved [llength $moves] group pins up one level"
+    global_route -end_incremental
     if {![llength $moves]} break
 }
 
@@ -224,13 +239,13 @@ proc remove_delay {block key buffer} {
 # groups never set the target, because a buffer can overshoot by half a
 # step and a target that followed them would ratchet up pass by pass. A
 # group that overshoots by more than the tolerance loses its last buffer.
-# Padding buffers are legalized before each pass measures, since a chain
-# that detailed placement spreads over several rows is slower than placed.
+# Padding buffers are legalized and routed before each pass measures, since
+# a chain that detailed placement spreads over several rows is slower than
+# placed.
 set serial 0
 set total 0
 for {set pass 1} {$pass <= 6} {incr pass} {
-    detailed_placement
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set means [groups $clock_name]
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set earliest [tcl::mathfunc::min {*}[dict values $means]]
@@ -243,6 +258,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         $pass [dict size $means] [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$target * 1e12}]]
     set added 0
     set removed 0
+    global_route -start_incremental
     dict for {key mean} $means {
         set short [expr {$target - $mean}]
         if {$short < -$tolerance} {
@@ -266,15 +282,16 @@ for {set pass 1} {$pass <= 6} {incr pass} {
             incr added
         }
     }
+    detailed_placement
+    global_route -end_incremental
     utl::report "balance: pass $pass added $added buffers and removed $removed"
     incr total [expr {$added - $removed}]
     if {$added == 0 && $removed == 0} break
 }
 utl::report "balance: $total buffers in all"
-detailed_placement
 
 # the groups as they are left
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set means [groups $clock_name]
 utl::report [format "balance: %d groups from %.1f to %.1f ps" [dict size $means] \
     [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e12}]]
