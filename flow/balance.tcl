@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # on an M6 estimate to a spread of 35 ps at FF, spread over 108 ps at FF
 # once globally routed, as the router took long clock nets partly on M4.
 # Each change is routed incrementally before the next measurement.
-source $::env(PLATFORM_DIR)/fastroute.tcl
+set_routing_layers -signal $::env(MVBF_SIGNAL_LAYERS) -clock $::env(MVBF_CLOCK_LAYERS)
 source $::env(MVBF_ROOT)/flow/pre_grt.tcl
 global_route -congestion_iterations 30
 

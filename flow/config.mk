@@ -85,6 +85,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
     -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export MVBF_CTS_HOLD_MARGIN = 0
+# The balancing routes the block globally, and the clock tree stage does not
+# see the routing layers under their own names.
+export MVBF_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export MVBF_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export POST_CTS_TCL = $(MVBF_ROOT)/flow/post_cts.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(MVBF_ROOT)/flow/pre_grt.tcl
