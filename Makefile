@@ -52,7 +52,7 @@ define restart
 	cd $(STAMPS) && rm -f $(foreach s,$(wordlist $(1),9,$(STAGES)),$(s)-*)
 endef
 
-.PHONY: synth floorplan gplace place cts grt route eco final ci-place early check-floorplan test-check-floorplan report-place image clean-flow
+.PHONY: synth floorplan gplace place cts grt route eco final ci-place early check-floorplan test-check-floorplan report-place image clock-image clean-flow
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
@@ -176,6 +176,13 @@ image:
 	convert $(IMAGE) -resize 1600x -colors 32 PNG8:$(IMAGE)
 
 IMAGE ?= runs/mvbf_place.png
+
+# clock tree picture of the clock tree stage's database
+clock-image:
+	ODB=$(RESULTS)/4_cts.odb IMAGE=$(CLOCK_IMAGE) xvfb-run -a openroad -no_init -gui scripts/clock_image.tcl
+	convert $(CLOCK_IMAGE) -resize 1600x -colors 32 PNG8:$(CLOCK_IMAGE)
+
+CLOCK_IMAGE ?= runs/clock_tree.png
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/mvbf/$(VARIANT) $(FLOW_WORK)/logs/asap7/mvbf/$(VARIANT) \

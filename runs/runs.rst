@@ -26,6 +26,8 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 9      routed, after ECO       +1.2        0        n.r. / -5.4        n.r.      0       n.r.
 10     global routing          +4.0        0        +20.0 / n.r.       0         n.r.    n.r.
 10     routed, after ECO       +5.1        0        n.r. / +0.4        n.r.      0       11,662 um2
+11     clock tree              +2.0        0        -5.2 (SS and FF)   n.r.      n.r.    n.r.
+11     global routing          +3.5        0        stopped at -37.4   0         n.r.    n.r.
 =====  ======================  ==========  =======  =================  ========  ======  ============
 
 Run 8's DRC count is the detailed router's after its first pass, when the
@@ -48,12 +50,15 @@ run    cells synthesized  cells placed  SLVT   exchange slack   angle unit slack
 8      74,279             n.r.          4.8%   +635 ps          n.r.
 9      74,279             n.r.          4.9%   +594 ps          n.r.
 10     74,279             71,265        4.5%   +572 ps          n.r.
+11     74,279             71,289        n.r.   n.r.             n.r.
 =====  =================  ============  =====  ===============  ==================
 
 The records are place-01 to place-06, run-07-first-layout,
-run-08-signoff, run-09-routed and run-10-release. The RTL changed between runs 2, 3 and 4, and again for run 7
+run-08-signoff, run-09-routed, run-10-release and run-11-clock-tree. The RTL changed between runs 2, 3 and 4, and again for run 7
 (a registered reset copy in each unit), so their figures also follow the
 units' own changes. Runs 4 and 6 used the same RTL, and runs 7 to 10 the
 frozen RTL. At global routing the hold figure is the repair's own, against
-its margin (10 ps, and 20 ps in run 10). Run 10 is one whole
-``make signoff`` from a clean checkout.
+its margin (10 ps, and 20 ps in run 10), and in run 11 the clock tree
+stage repairs to 0 ps and global routing to 20 ps. Run 10 is one whole
+``make signoff`` from a clean checkout. Run 11 stopped in global routing's
+hold repair.

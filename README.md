@@ -18,11 +18,13 @@ and the weight unit on the east.
 
 ## Targets and results
 
-The block is not signed off. Run 10 is one whole `make signoff` from a
-clean checkout: synthesis to GDS, the hand-off views, the whole sign-off run
-in both modes at SS, TT and FF, and the project's own scripts. It ended in
-SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure.
-Figures are run 10's, on extracted parasitics, unless the row says otherwise.
+The block is not signed off. Run 10 is the last whole `make signoff` from
+a clean checkout: synthesis to GDS, the hand-off views, the whole sign-off
+run in both modes at SS, TT and FF, and the project's own scripts. It ended
+in SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure.
+Run 11 rebuilt the `core_clk` tree and was judged at global routing only
+(`runs/run-11-clock-tree.rst`). Figures are run 10's, on extracted
+parasitics, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,17 +33,18 @@ Figures are run 10's, on extracted parasitics, unless the row says otherwise.
 | hold in shift | 0 | -45.9 ps at SS on 2 endpoints (reset ports into their synchronizers), not met | `runs/run-10-release.rst` |
 | exchange, one cycle at SS | 1.0 ns | 272.0 ps, slack +572.4 ps, wire 0.6% of the path | `runs/run-10-release.rst` |
 | cycles per sample, sustained run | at most 4,096 | 1,757 | bench `test=workload` |
-| placed cells | about 50,000 | 71,265 after placement, 88,420 after repair at global routing (run 10), not met | `runs/run-10-release.rst` |
+| placed cells | about 50,000 (requirement) | 71,265 after placement, 88,420 after repair at global routing (run 10), not met | `runs/run-10-release.rst` |
+| cells, the specification's corrected plan at LANES = 2 | about 74,300 synthesized, 71,300 placed | 74,279 synthesized, 71,265 placed (run 10); 71,289 placed and 75,494 after the clock tree (run 11) | `runs/run-11-clock-tree.rst` |
 | SLVT share of cells | at most 35% | 4.5% | `runs/run-10-release.rst` |
 | utilization | 46% at the floorplan | 50.5% routed | `runs/run-10-release.rst` |
-| core_clk skew (project's target) | 60 ps | 108.2 ps at SS, not met; 57.6 ps at FF | `runs/run-10-release.rst` |
-| core_clk insertion (project's target) | 300 ps | 648.0 ps at SS, 385.7 ps at FF, not met | `runs/run-10-release.rst` |
+| core_clk skew (project's target) | 60 ps | 108.2 ps at SS, not met; 57.6 ps at FF; run 11: 73.8 ps at SS, 71.5 ps at FF on a global route, not met | `runs/run-10-release.rst`, `runs/run-11-clock-tree.rst` |
+| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 648.0 ps at SS, 385.7 ps at FF, not met; run 11: 529.6 ps at SS, 337.0 ps at FF on a global route | `runs/run-10-release.rst`, `runs/run-11-clock-tree.rst` |
 | clock slew at TT (sign-off) | 60 ps | 67.6 ps on 9 of 9,613 clock pins, not met | `runs/run-10-release.rst` |
 | port-register skew at SS in func (sign-off) | 50 ps | 51.9 ps on 3 of 565 port registers, not met | `runs/run-10-release.rst` |
 | detailed routing | no violation | 0 after seven passes (2 h 34 min on 12 threads) | `runs/run-10-release.rst` |
 | static IR drop per rail | at most 3% | 0.83% VDD, 0.49% VSS | `runs/run-10-release.rst` |
 | power, sustained workload at FF | - | 37.1 mW | `runs/run-10-release.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make ci-function` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors proved equivalent | `make ci-function`, `make mutant-proofs` |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches | `make ci-function` |
 | gatesim, equiv, rtl, crossings, size, power, IR | sign-off | pass | `runs/run-10-release.rst` |
 | DRC, routing rules and LVS | sign-off | pass | `runs/run-10-release.rst` |
@@ -72,7 +75,7 @@ that it uses and checks that the others are present.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: lock, design, bench, coverage and mutants by `signoff`, the four-state check and its bad inputs, the flow through global placement with its checks, and the early sign-off run |
+| `make ci` | the test command of CI: lock, design, bench, coverage and mutants by `signoff` and the four-state check with its bad inputs beside synthesis, then the flow through global placement, its checks and the early sign-off run |
 | `make final` | synthesis, floorplan, placement, clock tree, routing, the timing ECO, fill and GDS, each stage redone when the content of its inputs changes |
 | `make handoff` | LEF, Liberty at SS and FF, netlists, SPEF and SDC by mode, and the GDS |
 | `make signoff` | the whole flow, the hand-off views, the whole sign-off run and every project check with its bad inputs |
@@ -82,8 +85,11 @@ must fail: `scan-shift` (gate-level shift through all eight chains),
 `xcheck` (four-state Icarus run, no control output unknown after reset),
 `report-layout` (utilization, SLVT share, clock skew and insertion, the
 exchange's slack and wire share, clock slew where an SDC limits it),
-`test-bench-faults` (planted RTL faults the bench must catch) and
-`test-power-sources` (the feed-point generator).
+`report-exchange` (the exchange paths between bank pairs with their
+length, repeaters and wire share), `handoff-readback` (the hand-off views
+read back as integration reads them, against the final database and the
+sign-off run's port timing), `test-bench-faults` (planted RTL faults the
+bench must catch) and `test-power-sources` (the feed-point generator).
 
 ## Status
 
@@ -93,28 +99,39 @@ a report, a review or a failing test. The outline is fixed with it: die
 414.45 x 82.89 um, core from (2.16, 2.16) to (412.29, 80.73) um.
 
 The testbench (twelve runs), coverage, mutants and the four-state check pass
-in CI. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted,
+in CI, which took 34.8 minutes on the last clean checkout. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted,
 in a fresh clone whose `build/` folder began empty, in 5 hours 11 minutes:
 every stage to GDS, the hand-off views, every check of the sign-off command
 in both modes at SS, TT and FF, and the project's own scripts with their
 bad inputs. Its figures and misses are in `runs/run-10-release.rst`.
 
 Open items with their figures are in `signoff/pending`: the cell count over
-the plan, `core_clk` insertion and skew over the project's targets, hold in
+the requirement, `core_clk` insertion and skew over their targets, hold in
 shift on the two reset ports (45.9 ps at SS), clock slew on one leaf
 (67.6 ps at TT against 60 ps) and the skew of three port registers (51.9 ps
-at SS against 50 ps). The ECO stage mends setup by Vt swaps only and
+at SS against 50 ps), all from run 10. The flow now repairs hold from the
+reset ports as shift times it, builds leaves of at most 16 sinks within
+30 um, and balances the clock on global routes. Run 11 took these changes
+to global routing but not through sign-off, and a fresh global route of its
+tree still spread the registers over about 72 ps, because the router gives
+the clock nets another path on each route. The hand-off read-back fails on
+run 10's Liberty models, whose setup arcs show 6 to 41 ps more slack than
+the sign-off run found at the same ports. The ECO stage mends setup by Vt swaps only and
 reports hold: in this OpenROAD, repair_timing on a routed database stopped
 or crashed, and incremental routing after a hold repair re-routed the
 whole test block with thousands of violations.
 
-The placement stage's own hold repair still picks HB4xp67 buffers (24 on
-run 7), although `*xp*` cells are on the don't-use list, because the flow's
-placement repair step does not apply that list. Two of the 30 drawn mutants
-survive, and by reasoning (not by proof) no port behaviour can tell either
-from the design: `mac_group[0]` stuck in the covariance unit's group 10
-compare differs only at group 11, where the operand registers do not load,
-and the engine's output gate stuck open changes `eig_data` only in cycles
-without `eig_valid`, which the weight unit does not read.
+Placement's repair step now applies the don't-use list, which it had not
+read before (it took HB4xp67 hold buffers in run 10). Two of the 30 drawn
+mutants survive the sign-off command's mutant check, and `make
+mutant-proofs` proves both equivalent with SBY (smtbmc with z3): the stuck
+bit of `mac_group[0]` in the covariance unit changes no output of
+`mvbf_cov`, and the output gate held open in the eigen engine changes
+`eig_data` only in cycles without `eig_valid`. Both proofs cut sub-units
+that both copies share (the queue, loading and scaling units, the SRAMs and
+each MAC's Booth tree in `mvbf_cov`, the pivot unit and the lanes in
+`mvbf_eig`), and the weight unit's use of `eig_data` during its own reset
+rests on reasoning, not on a proof. `make test-mutant-proofs` runs the bad
+mutants that each proof must fail.
 `scripts/test_bench_faults.sh` plants two faults that the bench must catch
 and runs in `make signoff`.
