@@ -116,6 +116,10 @@ second, which made the latest group later on the new route (498.6 to
 527.4 ps), so the second pass was undone. Padding then started from 312.2
 to 501.4 ps and ended at 474.8 to 498.5 ps after six passes.
 
+``runs/clock_tree.png`` (``make clock-image``) shows the clock tree
+stage's cells: tree buffers in cyan, clock gates in magenta, balancing
+buffers in orange and the SRAM clock buffers in red.
+
 A fresh global route of the clock tree database (in a scratch session, as
 the global routing stage does it) gave these arrivals at the 9,441 register
 clock pins:
