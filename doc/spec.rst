@@ -502,14 +502,15 @@ The tree builder takes the gates' clock inputs and the free registers as
 sinks of one tree, in clusters of at most 16 sinks within 30 um, and builds
 a small tree behind each gate. Its latency balancing between gates and
 registers is off: on run 10 it put chains of up to five buffers ahead of the
-gates, and the gates then reached their groups between 465 and 655 ps at SS.
+gates, and before the project's own balancing the groups arrived between 466 and
+659 ps at SS.
 The tree is of LVT buffers (BUFx4, BUFx8 and BUFx12), routed on M4 to M7 and
 estimated as M6 wire, since run 10's extracted arrivals came out about 6%
 faster than its M5 estimate.
 
 The depth of the tree behind a gate sets its group's latency. On run 10's
 placement the builder's tree reached the gates within 31 ps of each other
-(286 to 317 ps at SS on placement parasitics), while the trees behind them
+(286 to 317 ps at SS, estimated as M7 wire), while the trees behind them
 took 77 ps for 20 flops and up to 143 ps for several hundred.
 ``flow/balance.tcl`` evens this out in two steps. It first moves the
 latest groups up the tree, joining the gate's clock input to the net above
