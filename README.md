@@ -116,7 +116,10 @@ to global routing but not through sign-off, and a fresh global route of its
 tree still spread the registers over about 72 ps, because the router gives
 the clock nets another path on each route. The hand-off read-back fails on
 run 10's Liberty models, whose setup arcs show 6 to 41 ps more slack than
-the sign-off run found at the same ports. The ECO stage mends setup by Vt swaps only and
+the sign-off run found at the same ports. This OpenSTA's
+`write_timing_model` leaves the timing derates out: a model of run 10's
+layout written again with the clock's late derate at 0.95 instead of 1.05
+came out identical, so the models carry no OCV. The ECO stage mends setup by Vt swaps only and
 reports hold: in this OpenROAD, repair_timing on a routed database stopped
 or crashed, and incremental routing after a hold repair re-routed the
 whole test block with thousands of violations.
