@@ -170,8 +170,8 @@ What is open
   bank groups whose clocks moved apart on the new route.
 - Run 11 has no detailed route, extraction or sign-off run. Every sign-off
   figure in the README is still run 10's.
-- CI took 34.8 minutes on a clean clone, against 36.1 minutes before, with
-  the function checks beside synthesis and global placement on 12 threads.
-  It shared the machine with this run's global routing. Global placement
+- CI took 34.8 and 35.6 minutes on two clean clones, against 36.1 minutes
+  before, with the function checks beside synthesis and global placement on
+  12 threads. The first shared the machine with this run's global routing. Global placement
   is most of it and gains little from threads (20.2 against 21.6 minutes),
   so the 20-minute aim is not met.
