@@ -101,6 +101,8 @@ proc read_netlist {view path {timing 1}} {
 # sign-off run's timing of one mode and corner, from its table
 proc read_signoff_timing {path} {
     set timing [dict create period {} uncertainty {} latency {} delay {} excepted {} output {} input {} late 1.0]
+    set ends {}
+    set paths {}
     set file [open $path]
     while {[gets $file line] >= 0} {
         set fields [split $line "\t"]
@@ -131,18 +133,144 @@ proc read_signoff_timing {path} {
             slack {
                 lassign $fields - kind role - value end start
                 if {$kind ne "max"} continue
+                if {![dict exists $ends $end] || $value < [lindex [dict get $ends $end] 0]} {
+                    dict set ends $end [list $value $start]
+                }
                 if {$role eq "output setup"} {
-                    dict set timing output $end $value
+                    if {![dict exists $timing output $end] || $value < [dict get $timing output $end]} {
+                        dict set timing output $end $value
+                    }
                 } elseif {$role eq "setup" && [string first / $start] < 0} {
                     if {![dict exists $timing input $start] || $value < [dict get $timing input $start]} {
                         dict set timing input $start $value
                     }
+                    dict lappend paths $start $end
                 }
             }
         }
     }
     close $file
+    dict set timing ends $ends
+    dict set timing paths $paths
     return $timing
+}
+
+# Fanout cones of input ports, traced in the final database from the port
+# through combinational cells. A cone ends at the checked pins of registers,
+# clock gates and macros, at output ports, and at any pin that the sign-off
+# table lists as an endpoint (an inferred clock gate's data pin). The table
+# names pins without the escapes that the database keeps.
+namespace eval cone {
+    variable cells {}
+    variable nets {}
+    variable ends {}
+}
+
+# inputs that a timing check ends at, and outputs by input, from the Liberty
+proc cone::cell {name} {
+    variable cells
+    if {[dict exists $cells $name]} { return [dict get $cells $name] }
+    set found [get_lib_cells -quiet */$name]
+    if {![llength $found]} { error "no Liberty cell $name" }
+    set checked {}
+    set through {}
+    foreach set [[lindex $found 0] timing_arc_sets] {
+        set role [$set role]
+        if {$role in {setup hold recovery removal}} {
+            dict set checked [[$set to] name] 1
+        } elseif {$role in {combinational {tristate enable} {tristate disable}}} {
+            dict lappend through [[$set from] name] [[$set to] name]
+        }
+    }
+    dict set cells $name [list [dict keys $checked] $through]
+    return [dict get $cells $name]
+}
+
+# next nets and endpoints of one net, {nets endpoints}
+proc cone::fanout {net} {
+    variable nets
+    variable ends
+    set id [$net getId]
+    if {[dict exists $nets $id]} { return [dict get $nets $id] }
+    set next {}
+    set reached {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend reached [string map {\\ {}} [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [$mterm getName]
+        set name [string map {\\ {}} [$inst getName]]/$pin
+        lassign [cell [$master getName]] checked through
+        if {$pin in $checked || [dict exists $ends $name]} { lappend reached $name }
+        if {[llength $checked] || [$master isBlock] || ![dict exists $through $pin]} continue
+        foreach output [dict get $through $pin] {
+            set driven [[$inst findITerm $output] getNet]
+            if {$driven ne "NULL"} { lappend next $driven }
+        }
+    }
+    dict set nets $id [list $next $reached]
+    return [dict get $nets $id]
+}
+
+proc cone::trace {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { error "the port drives no net" }
+    set queue [list $net]
+    set seen [dict create [$net getId] 1]
+    set reached {}
+    for {set i 0} {$i < [llength $queue]} {incr i} {
+        lassign [fanout [lindex $queue $i]] next ends
+        foreach end $ends { dict set reached $end 1 }
+        foreach net $next {
+            if {[dict exists $seen [$net getId]]} continue
+            dict set seen [$net getId] 1
+            lappend queue $net
+        }
+    }
+    return [dict keys $reached]
+}
+
+# cones of the given ports, {port {endpoints}}, and {port reason} for those
+# that cannot be traced
+proc fanout_cones {ports ends} {
+    foreach lib [split $::env(LIBS)] {
+        if {$lib ne ""} { read_liberty $lib }
+    }
+    set db [open_database $::env(FINAL_ODB)]
+    set block [[$db getChip] getBlock]
+
+    # every endpoint of the table must name a pin of the database
+    set instances {}
+    foreach inst [$block getInsts] { dict set instances [string map {\\ {}} [$inst getName]] $inst }
+    set unknown {}
+    foreach end [dict keys $ends] {
+        if {[regexp {^(.*)/([^/]+)$} $end -> inst pin]} {
+            if {[dict exists $instances $inst] && [[dict get $instances $inst] findITerm $pin] ne "NULL"} continue
+        } elseif {[$block findBTerm $end] ne "NULL"} {
+            continue
+        }
+        lappend unknown $end
+    }
+    if {[llength $unknown]} {
+        error "endpoints of the sign-off table that name no pin of [file tail $::env(FINAL_ODB)]: [llength $unknown], [join [lrange $unknown 0 2] {, }]"
+    }
+
+    set cone::ends $ends
+    set cones {}
+    set failed {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            dict set failed $port "no such port in [file tail $::env(FINAL_ODB)]"
+        } elseif {[catch { dict set cones $port [cone::trace $bterm] } message]} {
+            dict set failed $port $message
+        }
+    }
+    return [list $cones $failed]
 }
 
 # feed points of the drop analysis, {net {x y} ...}
@@ -506,7 +634,40 @@ proc check_liberty {corner} {
             dict lappend groups [list [bus_name $port] $kind] [list $port $value]
         }
     }
+
+    # The table lists one worst path to each endpoint, so the worst row that
+    # starts at an input is only an upper bound on its slack: an endpoint of
+    # its fanout cone whose row starts elsewhere can hide a worse path from
+    # the input. The worst row anywhere in the cone is the lower bound, and
+    # the model must lie between the two, give or take the tolerance. Output
+    # rows end at the port itself, so an output's figure is exact.
+    set inputs {}
+    dict for {key entries} $groups {
+        if {[lindex $key 1] ne "setup"} continue
+        foreach entry $entries {
+            set port [lindex $entry 0]
+            if {[dict exists $timing delay $port] && ![dict exists $timing excepted $port]} { lappend inputs $port }
+        }
+    }
+    set cones {}
+    set untraced {}
+    set traced 0
+    if {[llength $timing] && [llength $inputs]} {
+        if {[catch { fanout_cones $inputs [dict get $timing ends] } result]} {
+            fail $view "the fanout cones of the inputs cannot be traced: $result"
+        } else {
+            lassign $result cones untraced
+            set traced 1
+            set sizes [lmap {port cone} $cones { llength $cone }]
+            if {[llength $sizes]} {
+                fact $view [format "fanout cones of %d inputs traced in %s, %d to %d endpoints each" [llength $sizes] \
+                    [file tail $::env(FINAL_ODB)] [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes]]
+            }
+        }
+    }
+
     set compared 0
+    set bounded 0
     set worst_difference 0.0
     set not_compared {}
     foreach key [lsort [dict keys $groups]] {
@@ -521,16 +682,31 @@ proc check_liberty {corner} {
         set signoff_slacks {}
         set over {}
         set missed {}
+        set intervals {}
+        set unjudged {}
         foreach entry $entries {
             lassign $entry port value
             set found [expr {$kind eq "output" ? [dict exists $timing output $port] : [dict exists $timing input $port]}]
+            set cone {}
+            if {[dict exists $cones $port]} { set cone [dict get $cones $port] }
             if {![llength $timing]} {
                 continue
             } elseif {[dict exists $timing excepted $port]} {
                 dict set not_compared $port "a maximum delay bounds it, not the period"
                 continue
-            } elseif {!$found || ![dict exists $timing delay $port]} {
+            } elseif {![dict exists $timing delay $port] || ($kind eq "output" && !$found)} {
                 dict set not_compared $port "the sign-off run times no path through it"
+                continue
+            } elseif {!$found} {
+                if {[dict exists $untraced $port]} {
+                    lappend unjudged [list $port "its fanout cone cannot be traced, [dict get $untraced $port]"]
+                } elseif {!$traced} {
+                    dict set not_compared $port "the sign-off run times no path through it"
+                } elseif {[llength [lmap end $cone { expr {[dict exists $timing ends $end] ? $end : [continue]} }]]} {
+                    lappend unjudged [list $port "no row of the sign-off table starts at it, and its fanout cone gives only a lower bound"]
+                } else {
+                    lappend unjudged [list $port "its fanout cone reaches no row of the sign-off table"]
+                }
                 continue
             }
             set period [expr {[dict get $timing period core_clk] * 1e-9}]
@@ -543,7 +719,43 @@ proc check_liberty {corner} {
                 set signoff [expr {[dict get $timing output $port] * 1e-9}]
             } else {
                 set model [expr {$period - $uncertainty - $latency - $delay - $value}]
-                set signoff [expr {[dict get $timing input $port] * 1e-9}]
+                set upper [expr {[dict get $timing input $port] * 1e-9}]
+                set lower $upper
+                set lowest {}
+                if {[dict exists $untraced $port]} {
+                    lappend unjudged [list $port "its fanout cone cannot be traced, [dict get $untraced $port]"]
+                } elseif {$traced} {
+                    set outside [lmap end [dict get $timing paths $port] { expr {$end in $cone ? [continue] : $end} }]
+                    set unlisted [lmap end $cone { expr {[dict exists $timing ends $end] ? [continue] : $end} }]
+                    if {[llength $outside]} {
+                        lappend unjudged [list $port "its own row's endpoint [lindex $outside 0] lies outside its fanout cone"]
+                    } elseif {[llength $unlisted]} {
+                        lappend unjudged [list $port "[llength $unlisted] of the [llength $cone] endpoints of its fanout cone match no row of the sign-off table, [lindex $unlisted 0] first"]
+                    }
+                    foreach end $cone {
+                        if {![dict exists $timing ends $end]} continue
+                        lassign [dict get $timing ends $end] slack start
+                        if {$slack * 1e-9 < $lower} {
+                            set lower [expr {$slack * 1e-9}]
+                            set lowest [list $end $start]
+                        }
+                    }
+                }
+                if {$model > $upper} {
+                    set signoff $upper
+                    set where "above it, against the upper bound"
+                } elseif {$model < $lower} {
+                    set signoff $lower
+                    set where "below it, against the lower bound"
+                } else {
+                    set signoff $model
+                    set where "within it"
+                }
+                if {$lower < $upper} {
+                    lappend intervals [list $port $lower $upper $where {*}$lowest]
+                    lappend signoff_slacks $lower $upper
+                    incr bounded
+                }
             }
             lappend model_slacks $model
             lappend signoff_slacks $signoff
@@ -559,8 +771,26 @@ proc check_liberty {corner} {
                 [ps [tcl::mathfunc::min {*}$model_slacks]] [ps [tcl::mathfunc::max {*}$model_slacks]] \
                 [ps [tcl::mathfunc::min {*}$signoff_slacks]] [ps [tcl::mathfunc::max {*}$signoff_slacks]] \
                 [ps [tcl::mathfunc::min {*}$differences]] [ps [tcl::mathfunc::max {*}$differences]]]
+            if {$kind eq "output"} {
+                append line ", exact at the port's own row"
+            } elseif {![llength $intervals]} {
+                append line [expr {[llength $entries] == 1 ? ", a single figure" : ", a single figure for every bit"}]
+            } else {
+                lassign [lindex [lsort -index 3 $intervals] 0] port lower upper where end start
+                if {[llength $entries] == 1} {
+                    set which "an interval"
+                } else {
+                    set which "an interval for [llength $intervals] of [llength $entries] bits, $port"
+                }
+                append line [format ", %s %s to %s ps with the model %s (lower bound at %s, listed from %s)" \
+                    $which [ps $lower] [ps $upper] $where $end $start]
+            }
         }
         fact $view $line
+        if {[llength $unjudged]} {
+            lassign [lindex $unjudged 0] port reason
+            fail $view "$what $label: [llength $unjudged] of [llength $entries] bits cannot be judged against the sign-off table, $port ($reason)"
+        }
         if {[llength $over]} {
             set worst [lindex [lsort -real -decreasing -index 1 [lmap entry $over { lreplace $entry 1 1 [expr {abs([lindex $entry 1])}] }]] 0]
             foreach entry $over { if {[lindex $entry 0] eq [lindex $worst 0]} { set worst $entry } }
@@ -576,8 +806,8 @@ proc check_liberty {corner} {
         if {!$compared} {
             fail $view "no core_clk port had a figure in the sign-off run"
         } else {
-            fact $view [format "%d core_clk arcs compared with the sign-off run's port slacks at %s (mean arrival %s ps, late derate %s), largest difference %s ps (limit %s ps)" \
-                $compared $corner [ps [expr {[dict get $timing latency core_clk] * 1e-9}]] [dict get $timing late] [ps $worst_difference] [ps $limit]]
+            fact $view [format "%d core_clk arcs compared with the sign-off run's port slacks at %s (mean arrival %s ps, late derate %s), %d of them against an interval, largest difference %s ps (limit %s ps)" \
+                $compared $corner [ps [expr {[dict get $timing latency core_clk] * 1e-9}]] [dict get $timing late] $bounded [ps $worst_difference] [ps $limit]]
         }
     }
     set reasons {}

@@ -1,6 +1,6 @@
 #!/bin/sh
-# Each bad view in tests/cases/handoff_* (a sed script on one view) must fail
-# the read-back with the message that the case expects.
+# Each bad view in tests/cases/handoff_* (a sed or awk script on one view)
+# must fail the read-back with the message that the case expects.
 set -u
 views=$HANDOFF_DIR
 work=${WORK:?WORK is not set}/cases
@@ -8,9 +8,11 @@ rm -rf "$work"
 mkdir -p "$work"
 status=0
 
-for case in tests/cases/handoff_*.sed; do
-    [ -e "$case" ] || { echo "test_handoff_readback: no case in tests/cases"; exit 1; }
-    name=$(basename "$case" .sed)
+cases=0
+for case in tests/cases/handoff_*.sed tests/cases/handoff_*.awk; do
+    [ -e "$case" ] || continue
+    cases=$((cases + 1))
+    name=$(basename "${case%.*}")
     view=$(sed -n 's/^# view: //p' "$case")
     part=$(sed -n 's/^# part: //p' "$case")
     expect=$(sed -n 's/^# expect: //p' "$case")
@@ -21,7 +23,10 @@ for case in tests/cases/handoff_*.sed; do
     mkdir -p "$copy"
     for file in "$views"/*; do ln -s "$file" "$copy/$(basename "$file")"; done
     rm "$copy/$view"
-    sed -f "$case" "$views/$view" > "$copy/$view"
+    case $case in
+        *.awk) awk -f "$case" "$views/$view" > "$copy/$view" ;;
+        *) sed -f "$case" "$views/$view" > "$copy/$view" ;;
+    esac
     if cmp -s "$views/$view" "$copy/$view"; then
         echo "test_handoff_readback: $case changed nothing"; status=1; continue
     fi
@@ -47,4 +52,8 @@ for case in tests/cases/handoff_*.sed; do
         grep -F "FAIL $expect" "$work/$name.log" | head -1
     fi
 done
+if [ "$cases" -eq 0 ]; then
+    echo "test_handoff_readback: no case in tests/cases"
+    exit 1
+fi
 exit $status
