@@ -13,8 +13,8 @@ RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 NUM_CORES := 4
 # Detailed routing is most of the run, so it gets more threads of its own:
 # run 9's router took 3 h 12 min on 8 threads with a peak of 29.9 GB, so it
-# runs on 12 of the machine's 15 cores, alone.
-ROUTE_CORES := 12
+# runs on 14 of the machine's 15 cores, alone (run 10: 2 h 34 min on 12).
+ROUTE_CORES := 14
 # Global placement took 21.6 of CI's 36 minutes on 4 threads. On 12 it took
 # 20.2 minutes in run 11, since its timing repair runs on one thread.
 GPLACE_CORES := 12

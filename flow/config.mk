@@ -93,10 +93,13 @@ export POST_CTS_TCL = $(MVBF_ROOT)/flow/post_cts.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(MVBF_ROOT)/flow/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MVBF_ROOT)/flow/post_grt.tcl
-# Run 9 repaired hold to 10 ps over at global routing and still ended 4.8 to
-# 5.4 ps short at TT, SS and FF on extracted wires, so repair at global
-# routing aims 20 ps over.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps over at global routing, for the gap between its
+# estimate and extraction. Run 9 ended 4.8 to 5.4 ps short with that margin,
+# but its clock moved from one route to the next. At 20 ps, the repair of
+# the wide-trunk tree found 6,248 endpoints to mend, since most register to
+# register paths have 15 to 20 ps of hold slack, and it ran at about 70 an
+# minute.
+export HOLD_SLACK_MARGIN = 10
 # A pass of the detailed router over the whole block takes about 45 minutes
 # on 8 threads, so the router stops after 30 passes instead of 64 and the
 # layout goes on to sign-off with whatever violations are left, where they
