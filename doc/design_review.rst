@@ -9,6 +9,7 @@ S4). The overlapped step schedule of the eigen engine (A1) and the reset
 distribution (A2) changed the plan after these reviews and were worked
 through in the same way. The changed clock plan, with its 400 ps insertion
 target and the balancing of the gate groups, got the same review (C1 onward).
+Rows F1 onward were found by runs of the flow, not by a review.
 Each row gives the failing case, its severity, the fix that the plan or
 the specification now carries, and the test or run that covers it. Bench runs
 are named by their plusargs.
@@ -276,3 +277,17 @@ are named by their plusargs.
        placement). The BUFx8 is not taken up.
      - setup and hold of the sign-off command on the SRAM pins at SS and
        FF, on the next routed run
+   * - F1
+     - The balance of the gate groups does not survive a fresh global route.
+       Run 11 balanced them to within 24 ps at SS on the clock tree stage's
+       own route, but the global routing stage routes the block afresh and
+       took some branch nets another way: the registers spread over 74 ps
+       at SS, one branch reached its leaf buffer through 59 ps of wire with
+       178 ps of slew at FF, and hold repair then stalled on about 6,000
+       endpoints.
+     - high
+     - Every ``core_clk`` net above the leaves is routed at double width and
+       spacing, before each global route (specification, Clock tree).
+     - run 12: groups at 461.0 to 481.9 ps at SS on the clock tree stage's
+       route and 459.5 to 484.6 ps on the global routing stage's fresh
+       route; sign-off of run 12

@@ -527,6 +527,17 @@ on the M6 estimate and left the groups within 35 ps at FF, but once the
 block was globally routed they spread over 108 ps at FF, because the router
 took long clock nets partly on M4 and the estimate does not see detours.
 
+Even measured on a global route, the balance did not survive the next one
+in run 11: a fresh route of the same database spread the registers over
+74 ps at SS, since the router took some branch nets another way (one
+reached its leaf buffer through 59 ps of wire with 178 ps of slew at FF).
+Every ``core_clk`` net above the leaves is therefore routed at double width
+and spacing (the rule ``clock_trunk``, set in ``flow/pre_grt.tcl`` before
+each global route), which halves its resistance. With it, the groups that
+run 12's clock tree stage balanced to 461.0 to 481.9 ps at SS came to 459.5
+to 484.6 ps on the global routing stage's fresh route. Leaf nets keep the
+default rule, since wide wires would crowd the flops' clock pins.
+
 The layout report (``scripts/report_layout.tcl``) holds the tree to two
 targets of the project's own. The 5% early and late derates put 10% of
 every unshared clock path into a path's skew, and across the block boundary
