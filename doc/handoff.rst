@@ -79,13 +79,16 @@ as open.
 The read-back of the views (section Read-back of the views) adds these
 items for integration:
 
-- The setup arcs of the timing models show 6 to 41 ps more slack at SS (4
-  to 26 ps at FF) than the sign-off run finds for the same ports. That is
-  about 5% of the capture clock's arrival inside the block, the early derate
-  that the sign-off run applies there and the model does not carry. The chip
-  must keep the port budgets of the integration notes and must not spend
-  the extra slack that the model shows. The clock-to-output arcs agree with
-  the sign-off run within 13 ps, on the pessimistic side.
+- The timing models carry the 5% derates of the sign-off run in their
+  setup and hold arcs. ``write_timing_model`` leaves the derates out, so
+  the hand-off script moves each check arc by the derated minus the
+  underated requirement at its port. On run 10's layout the setup arcs
+  moved by 32.9 to 43.3 ps at SS and 19.6 to 26.3 ps at FF, and the models
+  then agreed with the sign-off run within 12.7 ps at SS and 7.2 ps at FF
+  (models written again from run 10's final database). The clock-to-output
+  arcs are left as written, since the chip derates them as it derates any
+  cell delay, and agree with the sign-off run within 13 ps, on the
+  pessimistic side.
 - The timing models give VDD and VSS as plain input pins without arcs,
   not as supply pins.
 - The scan chain order and inversion are not yet among the views (section
@@ -262,9 +265,12 @@ LEF                    size against the frozen outline, every pin's edge    pass
                        final database, M7 supply straps, every feed point
                        on a strap of its net, obstructions on M1 to M7,
                        nothing on V7 to M9
-Liberty, SS and FF     read by OpenSTA, one cell ``mvbf``, ports equal to   fail
-                       the LEF pins, core_clk clock-to-output and setup
-                       arcs against the sign-off run's port slacks
+Liberty, SS and FF     read by OpenSTA, one cell ``mvbf``, ports equal to   fail,
+                       the LEF pins, core_clk clock-to-output and setup     pass
+                       arcs against the sign-off run's port slacks (run     once
+                       10's delivered models without the derates; models    the
+                       written again with them)                             derates
+                                                                            are in
 netlists               both read and linked, the same instances, cells and  pass
                        nets as the final database (``mvbf.v`` leaves out
                        the 3,692 taps and 116,398 fill and decap cells),
@@ -281,6 +287,11 @@ The Liberty comparison places each arc into the sign-off run's own budget
 (the port delay from the mean arrival, timed late, and the setup
 uncertainty) and derates the clock-to-output arcs by 5% as the chip's
 timing does for any cell. It compares the 310 core_clk arcs that have a
-figure in the sign-off run and holds them within 20 ps. It leaves out
+figure in the sign-off run and holds them within 20 ps. The sign-off run
+lists one path an endpoint, so an input's own figure is only an upper
+bound where another input's path to the same endpoint is listed instead.
+Such an input is held within the interval from the worst listed path of
+any endpoint in its fanout cone to its own figure (``s_axis_tvalid``, whose
+path into ``u_ring.line_accept`` is listed from ``s_axis_tuser``). It leaves out
 ``core_rst_n``, which a maximum delay bounds instead of the period, the hold
 arcs and the arcs of ``apb_pclk``.

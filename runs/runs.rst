@@ -28,10 +28,14 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 10     routed, after ECO       +5.1        0        n.r. / +0.4        n.r.      0       11,662 um2
 11     clock tree              +2.0        0        -5.2 (SS and FF)   n.r.      n.r.    n.r.
 11     global routing          +3.5        0        stopped at -37.4   0         n.r.    n.r.
+12     clock tree              +14.9       0        -2.2 (SS and FF)   n.r.      n.r.    n.r.
+12     global routing          +1.7        0        +5.0 (SS and FF)   0         n.r.    n.r.
+12     detailed routing        stopped     n.r.     n.r.               n.r.      6,028   n.r.
 =====  ======================  ==========  =======  =================  ========  ======  ============
 
 Run 8's DRC count is the detailed router's after its first pass, when the
-run was stopped. The last rows of runs 9 and 10 are is the ECO stage's timing of the extracted
+run was stopped, and run 12's is the router's after its third pass. The
+last rows of runs 9 and 10 are the ECO stage's timing of the extracted
 layout with the flow's constraints (setup over SS and FF, hold at FF), and
 the DRC count is the detailed router's; the sign-off figures are in their
 records, and run 10's cell area is the sign-off command's.
@@ -51,14 +55,17 @@ run    cells synthesized  cells placed  SLVT   exchange slack   angle unit slack
 9      74,279             n.r.          4.9%   +594 ps          n.r.
 10     74,279             71,265        4.5%   +572 ps          n.r.
 11     74,279             71,289        n.r.   n.r.             n.r.
+12     74,279             71,289        n.r.   n.r.             n.r.
 =====  =================  ============  =====  ===============  ==================
 
 The records are place-01 to place-06, run-07-first-layout,
-run-08-signoff, run-09-routed, run-10-release and run-11-clock-tree. The RTL changed between runs 2, 3 and 4, and again for run 7
+run-08-signoff, run-09-routed, run-10-release, run-11-clock-tree and run-12-wide-trunk. The RTL changed between runs 2, 3 and 4, and again for run 7
 (a registered reset copy in each unit), so their figures also follow the
 units' own changes. Runs 4 and 6 used the same RTL, and runs 7 to 10 the
 frozen RTL. At global routing the hold figure is the repair's own, against
 its margin (10 ps, and 20 ps in run 10), and in run 11 the clock tree
-stage repairs to 0 ps and global routing to 20 ps. Run 10 is one whole
+stage repairs to 0 ps and global routing to 20 ps (10 ps in run 12, whose
+figure is the worst hold slack itself). Run 10 is one whole
 ``make signoff`` from a clean checkout. Run 11 stopped in global routing's
-hold repair.
+hold repair. Run 12 took run 11's placement through a new clock tree
+and global routing, and was stopped in detailed routing.

@@ -23,7 +23,10 @@ a clean checkout: synthesis to GDS, the hand-off views, the whole sign-off
 run in both modes at SS, TT and FF, and the project's own scripts. It ended
 in SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure.
 Run 11 rebuilt the `core_clk` tree and was judged at global routing only
-(`runs/run-11-clock-tree.rst`). Figures are run 10's, on extracted
+(`runs/run-11-clock-tree.rst`). Run 12 routed the tree's trunk at double
+width and spacing, which kept the balance through global routing, but that
+width is not legal in the kit and detailed routing could not clear it
+(`runs/run-12-wide-trunk.rst`). Figures are run 10's, on extracted
 parasitics, unless the row says otherwise.
 
 | target | limit | measured | run |
@@ -99,7 +102,7 @@ a report, a review or a failing test. The outline is fixed with it: die
 414.45 x 82.89 um, core from (2.16, 2.16) to (412.29, 80.73) um.
 
 The testbench (twelve runs), coverage, mutants and the four-state check pass
-in CI, which took 34.8 and 35.6 minutes on the last two clean checkouts. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted,
+in CI, which took 34.8, 35.6 and 34.4 minutes on the last three clean checkouts. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted,
 in a fresh clone whose `build/` folder began empty, in 5 hours 11 minutes:
 every stage to GDS, the hand-off views, every check of the sign-off command
 in both modes at SS, TT and FF, and the project's own scripts with their
@@ -114,12 +117,25 @@ reset ports as shift times it, builds leaves of at most 16 sinks within
 30 um, and balances the clock on global routes. Run 11 took these changes
 to global routing but not through sign-off, and a fresh global route of its
 tree still spread the registers over about 72 ps, because the router gives
-the clock nets another path on each route. The hand-off read-back fails on
-run 10's Liberty models, whose setup arcs show 6 to 41 ps more slack than
-the sign-off run found at the same ports. This OpenSTA's
-`write_timing_model` leaves the timing derates out: a model of run 10's
-layout written again with the clock's late derate at 0.95 instead of 1.05
-came out identical, so the models carry no OCV. The ECO stage mends setup by Vt swaps only and
+the clock nets another path on each route. In run 12 the trunk nets at
+double width and spacing kept the gate groups at 459.5 to 484.6 ps at SS
+on a fresh global route (461.0 to 481.9 ps where the clock tree stage
+balanced them), and global routing repaired hold to +5.0 ps and setup to
++1.7 ps over SS and FF. Detailed routing then left 6,028 violations after
+three passes, 2,297 of them `Rect Only`: ASAP7 allows only the widths of
+its width tables (five times the minimum is the next one), so twice the
+minimum is not a legal wire, and the run was stopped. This OpenSTA's `write_timing_model` leaves the timing derates out (a
+model of run 10's layout written with the clock's late derate at 0.95
+instead of 1.05 came out identical), so `scripts/handoff_timing.tcl` moves
+each setup and hold arc of the models by the derated minus the underated
+requirement at its port, both timed in the same session. On run 10's layout
+that moved the setup arcs by 32.9 to 43.3 ps at SS and 19.6 to 26.3 ps at
+FF. The read-back judges each input against the interval that the sign-off
+table allows, since that table lists one path an endpoint and can hide a
+port's own worst path behind another port's (`s_axis_tvalid` into
+`u_ring.line_accept`). With both changes the Liberty part of the read-back
+passed on run 10's corrected models at SS and FF, where the uncorrected
+models fail on 7 ports. The ECO stage mends setup by Vt swaps only and
 reports hold: in this OpenROAD, repair_timing on a routed database stopped
 or crashed, and incremental routing after a hold repair re-routed the
 whole test block with thousands of violations.
