@@ -286,8 +286,12 @@ are named by their plusargs.
        178 ps of slew at FF, and hold repair then stalled on about 6,000
        endpoints.
      - high
-     - Every ``core_clk`` net above the leaves is routed at double width and
-       spacing, before each global route (specification, Clock tree).
-     - run 12: groups at 461.0 to 481.9 ps at SS on the clock tree stage's
-       route and 459.5 to 484.6 ps on the global routing stage's fresh
-       route; sign-off of run 12
+     - Every ``core_clk`` net above the leaves is routed at double spacing,
+       before each global route (specification, Clock tree). Double width
+       as well held the balance closer, but is not a legal width in ASAP7.
+     - run 12 (double width and spacing): groups at 461.0 to 481.9 ps at SS
+       on the clock tree stage's route and 459.5 to 484.6 ps on a fresh
+       route, detailed routing not clean; double spacing alone, same
+       placement: 469.3 to 501.1 ps and 462.6 to 498.0 ps, registers
+       spread over 50.8 ps at SS on the fresh route (74 ps in run 11). Not
+       yet routed in detail or signed off.

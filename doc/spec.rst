@@ -531,12 +531,15 @@ Even measured on a global route, the balance did not survive the next one
 in run 11: a fresh route of the same database spread the registers over
 74 ps at SS, since the router took some branch nets another way (one
 reached its leaf buffer through 59 ps of wire with 178 ps of slew at FF).
-Every ``core_clk`` net above the leaves is therefore routed at double width
-and spacing (the rule ``clock_trunk``, set in ``flow/pre_grt.tcl`` before
-each global route), which halves its resistance. With it, the groups that
-run 12's clock tree stage balanced to 461.0 to 481.9 ps at SS came to 459.5
-to 484.6 ps on the global routing stage's fresh route. Leaf nets keep the
-default rule, since wide wires would crowd the flops' clock pins.
+Every ``core_clk`` net above the leaves is therefore routed at double
+spacing (the rule ``clock_trunk``, set in ``flow/pre_grt.tcl`` before each
+global route). On the same placement a tree balanced with it to 469.3 to
+501.1 ps came to 462.6 to 498.0 ps at SS on a fresh route, with the
+registers spread over 50.8 ps. Double width as well held the groups closer
+(461.0 to 481.9 ps balanced, 459.5 to 484.6 ps on the fresh route in run
+12), but ASAP7 allows only the widths of its width tables, the next above
+the minimum being five times it, and detailed routing could not clear
+the wide nets. Leaf nets keep the default rule.
 
 The layout report (``scripts/report_layout.tcl``) holds the tree to two
 targets of the project's own. The 5% early and late derates put 10% of

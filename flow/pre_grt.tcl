@@ -10,20 +10,23 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# Wide clock trunk
+# Clock trunk spacing
 # On run 11's clock tree database, one branch net of 15 loads reached a leaf
 # buffer through 59 ps of wire with a slew of 178 ps at FF, on a route that
-# the balancing had not measured, and bank groups whose gates sit side by
-# side ended 70 ps apart. Every core_clk net above the leaves is therefore
-# routed at double width and spacing, which halves its resistance and the
-# swing from one route to the next. Leaf nets keep the default rule, since
-# wide wires crowd the flops' clock pins.
+# the balancing had not measured, and a fresh global route spread the
+# registers over 74 ps at SS. Every core_clk net above the leaves is
+# therefore routed at double spacing, which keeps its route closer to the
+# one that the balancing measured: a fresh route of a tree balanced so then
+# spread the registers over 50.8 ps at SS. Double width held the groups
+# closer still, but ASAP7 allows only the widths of its width tables, and
+# detailed routing could not clear the 198 wide nets. Leaf nets keep the
+# default rule.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-    create_ndr -name clock_trunk -spacing {*2} -width {*2}
+    create_ndr -name clock_trunk -spacing {*2}
 }
 set trunk [$block findNonDefaultRule clock_trunk]
-set wide 0
+set spaced 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
     set register 0
@@ -35,6 +38,6 @@ foreach net [$block getNets] {
     set box [$net getTermBBox]
     if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] < 10.0} continue
     $net setNonDefaultRule $trunk
-    incr wide
+    incr spaced
 }
-utl::report "pre_grt: $wide clock nets on the rule clock_trunk"
+utl::report "pre_grt: $spaced clock nets on the rule clock_trunk"

@@ -113,3 +113,49 @@ minimum width is not a legal shape, and the router cannot mend the 2,297
 198 wide nets bring. The rule that kept the balance through global routing
 is therefore not one that this kit can route. Run 12 has no detailed
 route, extraction or sign-off figure.
+
+Double spacing only
+-------------------
+
+The rule was then cut to double spacing at the default width, which the
+kit's tables allow and which the tree builder already gives its root nets.
+The clock tree stage was run again on the same placement in a variant of
+the checkout's build folder, and its database routed afresh in a scratch
+session:
+
+=================================  ==============================  ==============================
+tree                               groups, balancing's last route  fresh route, SS
+=================================  ==============================  ==============================
+run 11, default rule               474.8 to 498.5 ps               registers 455.8 / 492.3 /
+                                                                   529.6 ps, spread 73.8 ps
+run 12, double width and spacing   461.0 to 481.9 ps               groups 459.5 to 484.6 ps
+double spacing                     469.3 to 501.1 ps, 875 buffers  groups 462.6 to 498.0 ps,
+                                                                   registers 457.3 / 484.7 /
+                                                                   508.1 ps, spread 50.8 ps
+=================================  ==============================  ==============================
+
+With double spacing alone the balancing's own passes still moved groups by
+up to 34 ps from one incremental route to the next (pass 5 found 434.3 to
+502.6 ps, pass 6 453.0 to 499.7 ps), so it ended 31.8 ps wide, against
+20.9 ps with the wide rule. The clock tree stage's hold repair added 1,941
+buffers (1,457 with the wide rule), and left setup at +11.6 ps and hold at
+-14.8 ps on placement parasitics. That variant was taken on to global
+routing at the end of this session; see below. It has not been routed in
+detail.
+
+A third variant with double spacing and the clock on M6 and M7 only
+(``MIN_CLK_ROUTING_LAYER = M6`` on make's command line) was started
+beside it. Its global routes disabled the rule on several nets to relieve
+congestion (GRT-0273).
+
+What follows
+------------
+
+- Route the double-spacing tree in detail and sign it off: if its
+  registers keep within about 50 ps of each other once extracted, the
+  remaining port skew and hold misses are for the ECO.
+- A legal wide rule (0.12 um on M4 and M5, 0.16 um on M6 and M7, with
+  matching widths below) is the other way to the balance of run 12's
+  global route, at the cost of about three tracks a net.
+- The release run waits for a routed and signed-off layout of the chosen
+  rule.

@@ -25,8 +25,8 @@ in SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure.
 Run 11 rebuilt the `core_clk` tree and was judged at global routing only
 (`runs/run-11-clock-tree.rst`). Run 12 routed the tree's trunk at double
 width and spacing, which kept the balance through global routing, but that
-width is not legal in the kit and detailed routing could not clear it
-(`runs/run-12-wide-trunk.rst`). Figures are run 10's, on extracted
+width is not legal in the kit and detailed routing could not clear it; the
+flow now gives the trunk double spacing only (`runs/run-12-wide-trunk.rst`). Figures are run 10's, on extracted
 parasitics, unless the row says otherwise.
 
 | target | limit | measured | run |
@@ -124,7 +124,10 @@ balanced them), and global routing repaired hold to +5.0 ps and setup to
 +1.7 ps over SS and FF. Detailed routing then left 6,028 violations after
 three passes, 2,297 of them `Rect Only`: ASAP7 allows only the widths of
 its width tables (five times the minimum is the next one), so twice the
-minimum is not a legal wire, and the run was stopped. This OpenSTA's `write_timing_model` leaves the timing derates out (a
+minimum is not a legal wire, and the run was stopped. The flow now gives
+the trunk nets double spacing only: on the same placement a tree balanced
+with it spread its registers over 50.8 ps at SS on a fresh global route
+(73.8 ps in run 11), and it has not yet been routed in detail. This OpenSTA's `write_timing_model` leaves the timing derates out (a
 model of run 10's layout written with the clock's late derate at 0.95
 instead of 1.05 came out identical), so `scripts/handoff_timing.tcl` moves
 each setup and hold arc of the models by the derated minus the underated
