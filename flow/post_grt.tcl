@@ -5,7 +5,10 @@ source $::env(MVBF_ROOT)/flow/stage_slack.tcl
 # in run 12 it kept u_eig bank scan inputs at their first figure for hundreds
 # of iterations while it added buffers elsewhere, though the paths have
 # 900 ps of setup slack. Each endpoint still under 0 ps gets BUFx2 delay
-# buffers at its pin, about 10 ps each at FF, up to the margin.
+# buffers at its pin, about 10 ps each at FF, up to the margin, and no more
+# than its setup slack takes at about 20 ps a buffer at SS. In run 12's
+# second variant three buffers on the core reset synchronizer's first stage
+# took setup to -52.7 ps.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
@@ -13,7 +16,9 @@ set short {}
 foreach pin [sta::endpoints] {
     set slack [get_property $pin slack_min]
     if {$slack eq "" || $slack eq "INF" || $slack >= 0} continue
-    lappend short [list [get_full_name $pin] [sta::time_ui_sta $slack]]
+    set setup [get_property $pin slack_max]
+    set setup [expr {$setup eq "" || $setup eq "INF" ? 1e-9 : [sta::time_ui_sta $setup]}]
+    lappend short [list [get_full_name $pin] [sta::time_ui_sta $slack] $setup]
 }
 
 # insert_buffer stopped in the legalizer here, so the buffers are made in
@@ -22,11 +27,12 @@ set added 0
 if {[llength $short]} {
     global_route -start_incremental
     foreach entry $short {
-        lassign $entry name slack
+        lassign $entry name slack setup
         set pin [sta::sta_to_db_pin [get_pins $name]]
         set inst [$pin getInst]
         lassign [$inst getLocation] x y
         set count [expr {int(ceil(($margin - $slack) / 10e-12))}]
+        set count [expr {min($count, int($setup / 20e-12))}]
         for {set i 0} {$i < $count} {incr i} {
             set buffer [odb::dbInst_create $block $delay_master hold_mend_[incr added]]
             set net [odb::dbNet_create $block hold_mend_net_$added]

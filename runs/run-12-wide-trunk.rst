@@ -139,14 +139,23 @@ up to 34 ps from one incremental route to the next (pass 5 found 434.3 to
 502.6 ps, pass 6 453.0 to 499.7 ps), so it ended 31.8 ps wide, against
 20.9 ps with the wide rule. The clock tree stage's hold repair added 1,941
 buffers (1,457 with the wide rule), and left setup at +11.6 ps and hold at
--14.8 ps on placement parasitics. That variant was taken on to global
-routing at the end of this session; see below. It has not been routed in
-detail.
+-14.8 ps on placement parasitics. That variant's global routing (26.8 min) had no overflow (19.3% of
+tracks, 604.4 mm). Its repair took setup from -40.0 to -1.3 ps and mended
+1,030 endpoints under the 10 ps hold margin with 1,201 buffers, but left
+the core reset synchronizer's first stage
+(``u_ctl.u_core_reset_sync.stage[0]``) 12.5 ps short of hold.
+``flow/post_grt.tcl`` then put three delay buffers at that pin, which
+brought hold to +9.1 ps over SS and FF and setup to -52.7 ps on the same
+pin: the flow's SDC times the reset port's setup from the mean clock
+arrival at the 1 ns period. The step now adds no more buffers than a pin's
+setup slack takes at 20 ps a buffer (not yet run in the flow). That
+database has not been routed in detail.
 
 A third variant with double spacing and the clock on M6 and M7 only
 (``MIN_CLK_ROUTING_LAYER = M6`` on make's command line) was started
-beside it. Its global routes disabled the rule on several nets to relieve
-congestion (GRT-0273).
+beside it. Its balancing's first global route disabled the rule on
+several nets to relieve congestion (GRT-0273) and had not ended after 30
+minutes, against under a minute with M4 to M7, so it was stopped.
 
 What follows
 ------------
