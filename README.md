@@ -102,7 +102,7 @@ a report, a review or a failing test. The outline is fixed with it: die
 414.45 x 82.89 um, core from (2.16, 2.16) to (412.29, 80.73) um.
 
 The testbench (twelve runs), coverage, mutants and the four-state check pass
-in CI, which took 34.8, 35.6 and 34.4 minutes on the last three clean checkouts. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted,
+in CI, which took 34.4 and 35.0 minutes on the last two clean checkouts. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted,
 in a fresh clone whose `build/` folder began empty, in 5 hours 11 minutes:
 every stage to GDS, the hand-off views, every check of the sign-off command
 in both modes at SS, TT and FF, and the project's own scripts with their
