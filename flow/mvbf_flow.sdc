@@ -20,8 +20,20 @@ set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks apb_pclk]
 # Shift drives both resets like any other input, at the mean clock arrival
 # and with hold timed into the first stage of each synchronizer (run 10 missed
 # it by 45.9 ps at SS). Hold repair works on these constraints only, so the
-# resets carry the shift mode's hold check here as well. The reference pin
-# moves their setup start to the mean arrival too, which only tightens the
-# flow's bound on the reset wires.
+# resets carry the shift mode's hold check here as well.
+#
+# OpenSTA keeps one input delay a port and clock edge, so the reference pin
+# moves the setup start to the mean arrival too. The functional mode counts
+# the core reset's 400 ps from the clock edge, under a maximum delay of
+# 1000 ps that ignores clock latency, which leaves its wire about 570 ps at
+# SS. Counted from the mean arrival (about 470 ps at SS on run 12's tree),
+# the same 400 ps left about 90 ps, and hold and setup could not both be met
+# on the synchronizer's first stage (run 12: three delay buffers there gave
+# hold +9.1 ps and setup -52.7 ps). The flow therefore counts 100 ps from
+# the mean arrival: wherever the mean lies 300 ps or more after the edge
+# (runs 10 to 12 had 337 ps and more at FF, and about 470 ps and more at SS)
+# the flow's start is no earlier than the functional one, and the wire keeps
+# about 400 ps at SS. apb_presetn keeps its 5000 ps, with 10 ns to spare.
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival core_clk] -max 100 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 [get_ports apb_presetn]
