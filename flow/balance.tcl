@@ -290,6 +290,12 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 }
 utl::report "balance: $total buffers in all"
 
+# far sinks
+global_route -start_incremental
+source $::env(MVBF_ROOT)/flow/leaf_split.tcl
+detailed_placement
+global_route -end_incremental
+
 # the groups as they are left
 estimate_parasitics -global_routing
 set means [groups $clock_name]
