@@ -29,11 +29,14 @@ set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks apb_pclk]
 # SS. Counted from the mean arrival (about 470 ps at SS on run 12's tree),
 # the same 400 ps left about 90 ps, and hold and setup could not both be met
 # on the synchronizer's first stage (run 12: three delay buffers there gave
-# hold +9.1 ps and setup -52.7 ps). The flow therefore counts 100 ps from
-# the mean arrival: wherever the mean lies 300 ps or more after the edge
-# (runs 10 to 12 had 337 ps and more at FF, and about 470 ps and more at SS)
-# the flow's start is no earlier than the functional one, and the wire keeps
-# about 400 ps at SS. apb_presetn keeps its 5000 ps, with 10 ns to spare.
+# hold +9.1 ps and setup -52.7 ps). Once the tree is built, the flow
+# therefore counts 100 ps from the mean arrival: wherever the mean lies
+# 300 ps or more after the edge (runs 10 to 12 had 337 ps and more at FF,
+# and about 470 ps and more at SS) the flow's start is no earlier than the
+# functional one, and the wire keeps about 400 ps at SS. Before the tree
+# both count from the edge, and the functional 400 ps stand.
+# apb_presetn keeps its 5000 ps, with 10 ns to spare.
+set reset_outside [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? 100 : 400}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival core_clk] -max 100 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival core_clk] -max $reset_outside [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 [get_ports apb_presetn]
