@@ -295,3 +295,34 @@ are named by their plusargs.
        placement: 469.3 to 501.1 ps and 462.6 to 498.0 ps, registers
        spread over 50.8 ps at SS on the fresh route (74 ps in run 11). Not
        yet routed in detail or signed off.
+   * - F2
+     - A leaf buffer of the tree reaches flops far from it. In run 10 one
+       leaf of ``u_cov.u_vector_gate`` drove five flops 75 um away (clock
+       slew 67.6 ps at TT on 9 clock pins against the sign-off limit of
+       60 ps), and the balancing's own leaf for the free registers of a
+       shared leaf spanned 130 um in run 12 (71.9 ps at TT on placement
+       parasitics).
+     - medium
+     - After balancing, each leaf that drives only clock pins and reaches
+       farther than 35 um has its loads grouped into clusters of at most
+       30 um, and every cluster but the nearest gets a sibling buffer of its
+       own (specification, Clock tree).
+     - run 12's second tree on placement parasitics: 21 leaves split, worst
+       register clock slew at TT 42.3 ps; sign-off's clock slew check on
+       the next routed run
+   * - F3
+     - The flow's SDC gives the reset ports their shift-mode hold check at
+       the mean clock arrival through a reference pin, and OpenSTA moves
+       the setup start there too. Under the functional bound of 1000 ps,
+       which ignores clock latency, the core reset's wire then had about
+       90 ps instead of 570, and hold and setup conflicted on its
+       synchronizer's first stage (run 12: hold +9.1 ps and setup -52.7 ps
+       with three delay buffers).
+     - medium
+     - Once the tree is built, the flow counts the core reset's outside
+       delay as 100 ps from the mean arrival, which starts no earlier than
+       the functional 400 ps from the edge wherever the mean lies 300 ps or
+       more after the edge.
+     - run 12's global routing database re-timed: setup +275.1 ps and hold
+       +19.3 ps on that path; hold in shift of the sign-off command on the
+       next routed run

@@ -541,6 +541,19 @@ registers spread over 50.8 ps. Double width as well held the groups closer
 the minimum being five times it, and detailed routing could not clear
 the wide nets. Leaf nets keep the default rule.
 
+The builder's clusters are not always as small as asked. A leaf of
+``u_cov.u_vector_gate`` drove five flops 75 um away, which gave them 67.6 ps
+of clock slew at TT in run 10 against the sign-off limit of 60 ps, and the
+own leaf that the balancing gives the free registers of a shared leaf spans
+whatever that leaf spanned, up to 130 um. After balancing,
+``flow/leaf_split.tcl`` therefore takes every leaf buffer that drives only
+clock pins and reaches one farther than 35 um, groups its loads into
+clusters of at most 30 um, and gives each cluster but the nearest a BUFx4
+(BUFx8 above eight loads) of its own at the cluster's centroid, driven from
+the net above the leaf buffer. The moved flops keep their number of buffer
+levels. On run 12's second tree this split 21 leaves and took the worst
+register clock slew at TT from 71.9 to 42.3 ps on placement parasitics.
+
 The layout report (``scripts/report_layout.tcl``) holds the tree to two
 targets of the project's own. The 5% early and late derates put 10% of
 every unshared clock path into a path's skew, and across the block boundary
