@@ -303,13 +303,17 @@ are named by their plusargs.
        shared leaf spanned 130 um in run 12 (71.9 ps at TT on placement
        parasitics).
      - medium
-     - After balancing, each leaf that drives only clock pins and reaches
-       farther than 35 um has its loads grouped into clusters of at most
-       30 um, and every cluster but the nearest gets a sibling buffer of its
-       own (specification, Clock tree).
-     - run 12's second tree on placement parasitics: 21 leaves split, worst
-       register clock slew at TT 42.3 ps; sign-off's clock slew check on
-       the next routed run
+     - Between the balancing's two steps, the flops of a leaf beyond 35 um
+       from its buffer are taken in clusters of 25 um about a seed, and each
+       cluster gets a sibling buffer of its own, which is then padded like
+       any group; clock gates stay (specification, Clock tree). A first
+       version split after the padding, where a sibling could hang off a
+       BUFx2 padding buffer and move its group by up to 30 ps or more, and
+       moved clock gates too; a review pass of the Clock tree section found
+       both before any run used it.
+     - run 12's second tree on placement parasitics: 130 flops of 21 leaves
+       split onto 25 buffers, worst register clock slew at TT 42.3 ps;
+       sign-off's clock slew check on the next routed run
    * - F3
      - The flow's SDC gives the reset ports their shift-mode hold check at
        the mean clock arrival through a reference pin, and OpenSTA moves

@@ -544,15 +544,19 @@ the wide nets. Leaf nets keep the default rule.
 The builder's clusters are not always as small as asked. A leaf of
 ``u_cov.u_vector_gate`` drove five flops 75 um away, which gave them 67.6 ps
 of clock slew at TT in run 10 against the sign-off limit of 60 ps, and the
-own leaf that the balancing gives the free registers of a shared leaf spans
-whatever that leaf spanned, up to 130 um. After balancing,
-``flow/leaf_split.tcl`` therefore takes every leaf buffer that drives only
-clock pins and reaches one farther than 35 um, groups its loads into
-clusters of at most 30 um, and gives each cluster but the nearest a BUFx4
-(BUFx8 above eight loads) of its own at the cluster's centroid, driven from
-the net above the leaf buffer. The moved flops keep their number of buffer
-levels. On run 12's second tree this split 21 leaves and took the worst
-register clock slew at TT from 71.9 to 42.3 ps on placement parasitics.
+own leaf that the balancing gives the free registers of a shared leaf
+spanned whatever that leaf spanned, up to 130 um. Between its two steps the
+balancing therefore splits such leaves (``flow/leaf_split.tcl``). Every
+leaf buffer keeps the flops within 35 um of it, and the others are taken in
+clusters, each seeded at the farthest flop left and holding the flops within
+25 um of it. Each cluster gets a BUFx4 of its own (BUFx8 above eight flops)
+at its centroid, on the net that drives the leaf buffer, so its flops keep
+their number of buffer levels and are then padded like any other group.
+Clock gates stay where the builder put them. The own leaves of the padding
+step are built from the same clusters. Applied to run 12's second tree after
+its balancing, the split moved 130 flops of 21 leaves onto 25 buffers, and
+the worst register clock slew at TT fell from 71.9 to 42.3 ps on placement
+parasitics.
 
 The layout report (``scripts/report_layout.tcl``) holds the tree to two
 targets of the project's own. The 5% early and late derates put 10% of

@@ -118,42 +118,34 @@ proc move_pin {block key net} {
 }
 
 # A leaf buffer of free registers can also drive clock gates, whose groups
-# any delay ahead of it would move as well. Its registers then get a buffer
-# of their own first, which is the group's pin from there on.
-set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-proc own_leaf {block master key serial} {
+# any delay ahead of it would move as well. Its registers then get leaf
+# buffers of their own first, one a cluster, which are the groups' pins from
+# there on.
+proc own_leaf {block key serial span} {
     lassign [split $key /] inst_name pin_name
     set leaf [$block findInst $inst_name]
-    if {![string match BUF* [[$leaf getMaster] getName]]} { return $key }
+    if {![string match BUF* [[$leaf getMaster] getName]]} { return [list $key] }
     set net [[$leaf findITerm Y] getNet]
-    set flops {}
-    set shared 0
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
-        if {[string match *DF* [[[$term getInst] getMaster] getName]]} {
-            lappend flops $term
-        } else {
-            set shared 1
-        }
-    }
-    if {!$shared || ![llength $flops]} { return $key }
-    set buffer [odb::dbInst_create $block $master "clkleaf_$serial"]
-    set out [odb::dbNet_create $block "clkleaf_net_$serial"]
-    $out setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
+    set flops [flop_loads $net]
+    if {![llength $flops] || [llength $flops] == [llength [$net getITerms]] - 1} { return [list $key] }
     set sum_x 0
     set sum_y 0
     foreach term $flops {
-        $term disconnect
-        $term connect $out
         lassign [[$term getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
     }
-    $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
-    $buffer setPlacementStatus PLACED
-    return "clkleaf_$serial/A"
+    set center_x [expr {$sum_x / [llength $flops]}]
+    set center_y [expr {$sum_y / [llength $flops]}]
+    lassign [far_clusters $flops $center_x $center_y -1 $span] clusters
+    set keys {}
+    set index 0
+    foreach cluster $clusters {
+        set name clkleaf_${serial}_[incr index]
+        cluster_leaf $block $net $cluster $name
+        lappend keys $name/A
+    }
+    return $keys
 }
 
 # one more buffer ahead of a group pin
@@ -216,6 +208,13 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     if {![llength $moves]} break
 }
 
+# far flops
+source $::env(MVBF_ROOT)/flow/leaf_split.tcl
+global_route -start_incremental
+split_far_leaves $block $leaf_reach $leaf_span
+detailed_placement
+global_route -end_incremental
+
 # A group's padding buffer, if one drives its pin.
 proc padding {block key} {
     lassign [split $key /] inst_name pin_name
@@ -271,15 +270,16 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         }
         if {$short <= $tolerance} continue
         set count [expr {max(1, int($short / $step))}]
-        set own [own_leaf $block $split_master $key [incr serial]]
-        if {$own ne $key} {
-            set key $own
+        set keys [own_leaf $block $key [incr serial] $leaf_span]
+        if {$keys ne [list $key]} {
             incr count -1
-            incr added
+            incr added [llength $keys]
         }
-        for {set i 0} {$i < $count} {incr i} {
-            add_delay $block $delay_master $key [incr serial]
-            incr added
+        foreach key $keys {
+            for {set i 0} {$i < $count} {incr i} {
+                add_delay $block $delay_master $key [incr serial]
+                incr added
+            }
         }
     }
     detailed_placement
@@ -289,12 +289,6 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     if {$added == 0 && $removed == 0} break
 }
 utl::report "balance: $total buffers in all"
-
-# far sinks
-global_route -start_incremental
-source $::env(MVBF_ROOT)/flow/leaf_split.tcl
-detailed_placement
-global_route -end_incremental
 
 # the groups as they are left
 estimate_parasitics -global_routing

@@ -16,7 +16,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match clkbuf_sram_* $name]} {
         gui::highlight_inst $name 6
-    } elseif {[string match clkdelay_* $name] || [string match clkleaf_* $name]} {
+    } elseif {[string match clkdelay_* $name] || [string match clkleaf_* $name] || [string match clksplit_* $name]} {
         gui::highlight_inst $name 4
     } elseif {[string match ICG* $master]} {
         gui::highlight_inst $name 3
