@@ -531,7 +531,8 @@ Even measured on a global route, the balance did not survive the next one
 in run 11: a fresh route of the same database spread the registers over
 74 ps at SS, since the router took some branch nets another way (one
 reached its leaf buffer through 59 ps of wire with 178 ps of slew at FF).
-Every ``core_clk`` net above the leaves is therefore routed at double
+Every clock net above the leaves (one that drives no flop and spans 10 um
+or more, ``apb_pclk``'s few included) is therefore routed at double
 spacing (the rule ``clock_trunk``, set in ``flow/pre_grt.tcl`` before each
 global route). On the same placement a tree balanced with it to 469.3 to
 501.1 ps came to 462.6 to 498.0 ps at SS on a fresh route, with the
@@ -551,7 +552,8 @@ leaf buffer keeps the flops within 35 um of it, and the others are taken in
 clusters, each seeded at the farthest flop left and holding the flops within
 25 um of it. Each cluster gets a BUFx4 of its own (BUFx8 above eight flops)
 at its centroid, on the net that drives the leaf buffer, so its flops keep
-their number of buffer levels and are then padded like any other group.
+their number of buffer levels. Behind a gate they stay in the gate's group,
+and free flops make a group of their own that is padded like any other.
 Clock gates stay where the builder put them. The own leaves of the padding
 step are built from the same clusters. Applied to run 12's second tree after
 its balancing, the split moved 130 flops of 21 leaves onto 25 buffers, and
