@@ -209,11 +209,15 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 }
 
 # far flops
+# The incremental route after the split stopped with GRT-0116 (congestion)
+# in run 13's first try. These routes only measure the groups, and the
+# global routing stage routes the block afresh and stops on any overflow,
+# so from here on they may leave some.
 source $::env(MVBF_ROOT)/flow/leaf_split.tcl
 global_route -start_incremental
 split_far_leaves $block $leaf_reach $leaf_span
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # A group's padding buffer, if one drives its pin.
 proc padding {block key} {
@@ -283,7 +287,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         }
     }
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     utl::report "balance: pass $pass added $added buffers and removed $removed"
     incr total [expr {$added - $removed}]
     if {$added == 0 && $removed == 0} break
