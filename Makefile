@@ -42,7 +42,11 @@ PLACE_KEY := $(call stage_key,$(GPLACE_KEY),placement,flow/place_repair.tcl)
 CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/pre_cts.tcl flow/post_cts.tcl flow/balance.tcl flow/leaf_split.tcl flow/pre_grt.tcl flow/stage_slack.tcl)
 GRT_KEY := $(call stage_key,$(CTS_KEY),routing,flow/pre_grt.tcl flow/post_grt.tcl)
 ROUTE_KEY := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),routing,)
-ECO_KEY := $(call stage_key,$(ROUTE_KEY),routing,flow/eco_extract.tcl flow/eco.tcl)
+# Hold target of the ECO over SS and FF, and the setup slack that its
+# buffers must leave, both in ps
+ECO_HOLD_MARGIN ?= 0
+ECO_SETUP_MARGIN ?= 5
+ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN),routing,flow/eco_extract.tcl flow/eco.tcl)
 FINAL_KEY := $(call stage_key,$(ECO_KEY),finishing,)
 
 # A stage clears its own stamp and those of every stage after it.
@@ -109,7 +113,8 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 # Timing ECO on the routed database (flow/eco.tcl), from the router's own
 # result, which is kept as 5_route_drt.odb, with its parasitics extracted in
 # a session of their own (flow/eco_extract.tcl). Without a violation it
-# passes the database on unchanged.
+# passes the database on unchanged. After a hold repair the result is
+# extracted and timed again, also in a session of its own.
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(call restart,8)
 	test -f $(RESULTS)/5_route_drt.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
@@ -118,9 +123,15 @@ $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	ODB_IN=$(RESULTS)/5_route_drt.odb ODB_OUT=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/5_route_eco.spef \
 	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    MVBF_FLOW_SDC=$(ROOT)/flow/mvbf_flow.sdc MVBF_FUNC_SDC=$(ROOT)/flow/mvbf_func.sdc \
-	    DONT_USE_CELLS="$(DONT_USE)" \
+	    DONT_USE_CELLS="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    ECO_DRC_REPORT=$(REPORTS)/5_route_eco_drc.rpt \
 	    openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco.tcl > $(REPORTS)/eco.log 2>&1; \
 	    status=$$?; grep '^eco' $(REPORTS)/eco.log; exit $$status
+	ODB_IN=$(RESULTS)/5_route.odb SPEF_OUT=$(RESULTS)/5_route_eco_final.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	    MVBF_FLOW_SDC=$(ROOT)/flow/mvbf_flow.sdc MVBF_FUNC_SDC=$(ROOT)/flow/mvbf_func.sdc \
+	    openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco_extract.tcl > $(REPORTS)/eco_final.log 2>&1; \
+	    status=$$?; grep '^eco' $(REPORTS)/eco_final.log; exit $$status
 	touch $@
 
 # metal fill, final report with extraction, netlist and GDS

@@ -1,20 +1,8 @@
 # Timing ECO on the routed block
-# openroad -threads N -exit flow/eco.tcl, with ODB_IN, ODB_OUT, SPEF,
-# SLOW_LIBS, FAST_LIBS, PLATFORM_DIR, MVBF_FLOW_SDC, MVBF_FUNC_SDC
-# and DONT_USE_CELLS set.
-#
-# The routed database is timed at SS and FF with its extracted parasitics.
-# If every path meets setup and hold, the database is written unchanged.
-# Where setup is missed, the LVT cells on each violating path become their
-# SLVT twins, which have the same footprint and pins, so no wire changes and
-# the extracted parasitics stand. The result is timed again and written.
-#
-# What this OpenROAD did on a small routed test block (ORFS's gcd on ASAP7):
-# repair_timing's setup moves stopped with RSZ-0074 (a global route that
-# misses a pin), and crashed in the router's callbacks without global
-# routing; after repair_timing -hold, the detailed router re-routed the whole
-# block and left 5,299 violations. Hold misses are therefore reported here
-# and not repaired.
+# openroad -threads N -exit flow/eco.tcl, with ODB_IN, ODB_OUT, SPEF, SLOW_LIBS,
+# FAST_LIBS, PLATFORM_DIR, MVBF_FLOW_SDC, MVBF_FUNC_SDC and DONT_USE_CELLS set,
+# and optionally ECO_HOLD_MARGIN and ECO_SETUP_MARGIN (ps), ECO_DELAY_CELL,
+# ECO_ROUTE_HALO (um), ECO_ROUTE_PASSES and ECO_DRC_REPORT
 
 foreach name {ODB_IN ODB_OUT SPEF SLOW_LIBS FAST_LIBS PLATFORM_DIR
               MVBF_FLOW_SDC MVBF_FUNC_SDC DONT_USE_CELLS} {
@@ -24,19 +12,47 @@ foreach name {ODB_IN ODB_OUT SPEF SLOW_LIBS FAST_LIBS PLATFORM_DIR
     }
 }
 
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ODB_IN)
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 
+proc endpoint_count {corner delay limit} {
+    llength [find_timing_paths -scenes $corner -path_delay $delay -slack_max $limit \
+        -group_path_count 1000000 -endpoint_path_count 1]
+}
+
+# worst slack and failing endpoints at each corner, in ps; returns the worst
+# setup and hold over both
 proc slacks {label} {
-    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-    set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
-    utl::report [format "eco %s: worst setup %.1f ps, total %.1f ps, worst hold %.1f ps, over SS and FF" \
-        $label $setup $tns $hold]
-    return [list $setup $hold]
+    set worst {}
+    foreach corner {slow fast} name {SS FF} {
+        set scene [sta::find_scene $corner]
+        set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+        set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+        utl::report [format "eco %s, %s: setup %.1f ps (%d endpoints under 0), hold %.1f ps (%d under 0, %d under %s ps)" \
+            $label $name $setup [endpoint_count $corner max 0] \
+            $hold [endpoint_count $corner min 0] [endpoint_count $corner min $::hold_margin] $::hold_margin]
+        lappend worst $setup $hold
+    }
+    lassign $worst slow_setup slow_hold fast_setup fast_hold
+    return [list [expr {min($slow_setup, $fast_setup)}] [expr {min($slow_hold, $fast_hold)}]]
+}
+
+# A failed database is kept beside the output for a look, never as it.
+proc fail {reason} {
+    utl::report "eco: $reason"
+    write_db [file rootname $::env(ODB_OUT)]_eco_failed.odb
+    exit 1
 }
 
 proc dont_use {name} {
@@ -47,7 +63,9 @@ proc dont_use {name} {
 }
 
 # LVT cells on setup-violating paths become SLVT, worst paths first, until
-# no path violates or no cell on the violating paths can change.
+# no path violates or no cell on the violating paths can change. The twins
+# have the same footprint and pins, so no wire changes and the extracted
+# parasitics stand.
 proc swap_vt {} {
     set db [ord::get_db]
     set swapped 0
@@ -80,6 +98,15 @@ proc swap_vt {} {
     return $swapped
 }
 
+# connections of a net, as a sorted list of instance and pin names
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+
 # The SDC takes its port delays from the built tree, timed with the
 # extracted parasitics, so it is read after them. The SPEF comes from
 # flow/eco_extract.tcl, run on the same database in a session of its own.
@@ -88,9 +115,10 @@ read_spef -corner fast $::env(SPEF)
 set ::clock_tree_built 1
 source $::env(MVBF_FLOW_SDC)
 set_propagated_clock [all_clocks]
+set hold_margin [setting ECO_HOLD_MARGIN 0]
 lassign [slacks "routed"] setup hold
 
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= $hold_margin} {
     utl::report "eco: no violation, the routed database goes on unchanged"
     write_db $::env(ODB_OUT)
     exit 0
@@ -101,8 +129,284 @@ if {$setup < 0} {
     lassign [slacks "after the Vt swap"] setup hold
 }
 
-if {$hold < 0} {
-    utl::report "eco: hold is missed and left to sign-off, which lists every miss"
+if {$hold >= $hold_margin} {
+    write_db $::env(ODB_OUT)
+    exit 0
 }
 
+# cells and nets before the repair
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
+}
+
+set fill_masters {}
+set fill_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        dict set fill_masters [[$inst getMaster] getName] 1
+        incr fill_count
+    }
+}
+if {$fill_count} {
+    remove_fillers
+    utl::report "eco: $fill_count fill cells removed"
+}
+
+# hold repair
+# The setup margin keeps the buffers off paths that the new wires could
+# take below zero.
+set setup_margin [setting ECO_SETUP_MARGIN 5]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+lassign [slacks "after hold repair"] setup hold
+
+# endpoints left by repair
+# repair_timing can leave a few endpoints short (RSZ-0064). Each gets BUFx2
+# delay buffers at its pin, about 10 ps each at FF, up to the margin and no
+# more than its setup slack takes at about 20 ps a buffer at SS. The paths
+# are read in full first, since any other timing query or change leaves them
+# stale.
+set delay_cell [setting ECO_DELAY_CELL BUFx2_ASAP7_75t_L]
+if {[[ord::get_db] findMaster $delay_cell] eq "NULL"} {
+    fail "no delay cell $delay_cell in the database"
+}
+set short {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {[sta::sta_to_db_pin $pin] in {"" NULL}} continue
+    lappend short [list [get_full_name $pin] [sta::time_sta_ui [$path slack]]]
+}
+set mended 0
+foreach entry $short {
+    lassign $entry name slack
+    set setup [get_property [get_pins $name] slack_max]
+    set setup [expr {$setup eq "" || $setup eq "INF" ? 1000 : $setup}]
+    set count [expr {int(ceil(($hold_margin - $slack) / 10.0))}]
+    set count [expr {min($count, int(($setup - $setup_margin) / 20.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+        incr mended
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
+            -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+    }
+}
+if {$mended} {
+    utl::report "eco: $mended delay buffers at [llength $short] endpoints that repair left"
+    slacks "after the delay buffers"
+}
+
+# changed cells
+set changed_insts {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+        lappend changed_insts $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+        lappend changed_insts $inst
+    }
+}
+utl::report "eco: $added cells added, $resized resized"
+
+# legalization
+# Only the new and resized cells move: the rest are locked meanwhile. Where
+# they find no room, the placer runs again with every cell free, and the
+# nets of each cell that it moves are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_insts $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set failed [catch {detailed_placement} message]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {$failed} {
+    utl::report "eco: legalization around locked cells failed ($message), every cell is free in a second run"
+    detailed_placement
+}
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        incr moved
+        lappend changed_insts $inst
+    }
+}
+utl::report "eco: $moved existing cells moved in legalization"
+
+# nets to route again
+# repair_timing already takes the wires off the nets that it changes.
+set dirty {}
+foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set dirty $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::report "eco: [dict size $dirty] nets to route again, $destroyed of them had wires"
+global_route -end_incremental
+
+# routing windows
+# The router holds every routed net in memory as it works: on the full block
+# (88,000 cells) it passed 12 GB within six minutes of its first pass over
+# 4 threads. It is therefore shown only the nets near the changed ones, in
+# windows around the changed nets' guides and pins. Every other signal net
+# loses its wire and guides for the run and gets them back after. The router
+# neither sees nor changes them, and reads a net without guides as one that
+# it need not route. A special net would not serve: the router still reads
+# its guides (DRT-0218) and wants access points for its pins (DRT-0300).
+proc box_of {net} {
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set rect [$guide getBox]
+        lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    foreach iterm [$net getITerms] {
+        set rect [[$iterm getInst] getBBox]
+        lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    return $boxes
+}
+
+proc near {boxes} {
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        foreach window $::windows {
+            lassign $window a b c d
+            if {$x1 <= $c && $x2 >= $a && $y1 <= $d && $y2 >= $b} { return 1 }
+        }
+    }
+    return 0
+}
+
+set halo [expr {round([setting ECO_ROUTE_HALO 5] * [$block getDbUnitsPerMicron])}]
+set windows {}
+dict for {name net} $dirty {
+    set boxes [box_of $net]
+    if {[llength $boxes] == 0} continue
+    lassign [lindex $boxes 0] x1 y1 x2 y2
+    foreach box $boxes {
+        lassign $box a b c d
+        set x1 [expr {min($x1, $a)}]
+        set y1 [expr {min($y1, $b)}]
+        set x2 [expr {max($x2, $c)}]
+        set y2 [expr {max($y2, $d)}]
+    }
+    lappend windows [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+}
+set hidden {}
+set shown 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[dict exists $dirty [$net getName]] || [near [box_of $net]]} {
+        incr shown
+        continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+        set rect [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { $wire detach }
+    lappend hidden [list $net $guides $wire]
+}
+utl::report "eco: [llength $windows] routing windows, $shown signal nets in them, [llength $hidden] set aside"
+
+# detailed routing
+# The router keeps the wires that it is shown and routes the nets without
+# them. It can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched, beside a new cell: that net loses its wire too and
+# the router runs again. Each of its passes still sweeps the whole block
+# (about 2.5 minutes on 4 threads here), so their number is bounded.
+set drc_report [setting ECO_DRC_REPORT [file rootname $::env(ODB_OUT)]_eco_drc.rpt]
+set route_passes [setting ECO_ROUTE_PASSES 20]
+proc route {} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        # The error's text is in the log, not in the Tcl result.
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::drc_report -droute_end_iter $::route_passes -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            set violations [detailed_route_num_drvs]
+            utl::report "eco: detailed routing left $violations violations"
+            if {$violations} { fail "the router left violations" }
+            return
+        }
+        if {![string match *DRT-1231* $message]} break
+        set nets 0
+        foreach line [lsearch -all -inline [split $log \n] *DRT-1231*] {
+            foreach token [regexp -all -inline {\S+/\S+} $line] {
+                set term [$block findITerm [string trim $token "()."]]
+                if {$term eq "NULL"} continue
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                incr nets
+            }
+        }
+        if {$nets == 0} break
+        utl::report "eco: DRT-1231 on $nets routed nets, which lose their wires for another run"
+    }
+    fail "detailed routing stopped: $message"
+}
+route
+
+# New wires can break antenna rules again.
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+    repair_antennas
+    route
+}
+
+# nets set aside
+foreach entry $hidden {
+    lassign $entry net guides wire
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$wire ne "NULL"} { $wire attach $net }
+    foreach guide $guides {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $connected
+    }
+}
+if {[check_antennas]} {
+    fail "antenna violations are left after repair"
+}
+
+if {$fill_count} {
+    filler_placement [dict keys $fill_masters]
+}
+global_connect
+check_placement -verbose
+slacks "routed again, new nets without parasitics"
 write_db $::env(ODB_OUT)

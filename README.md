@@ -138,10 +138,15 @@ table allows, since that table lists one path an endpoint and can hide a
 port's own worst path behind another port's (`s_axis_tvalid` into
 `u_ring.line_accept`). With both changes the Liberty part of the read-back
 passed on run 10's corrected models at SS and FF, where the uncorrected
-models fail on 7 ports. The ECO stage mends setup by Vt swaps only and
-reports hold: in this OpenROAD, repair_timing on a routed database stopped
-or crashed, and incremental routing after a hold repair re-routed the
-whole test block with thousands of violations.
+models fail on 7 ports. The ECO stage mends setup by Vt swaps and hold
+with repair_timing and delay buffers, and then routes again only in windows
+5 um around the changed nets: the router holds every net that it is shown
+in memory, and on the whole block it passed 12 GB within six minutes. In a
+scratch session on run 10's routed database it put 6 buffers on the two
+reset synchronizers' first stages, took hold from -45.2 to +13.3 ps at SS
+and from -35.2 to +0.4 ps at FF (extracted again afterwards), kept setup
+at +5.2 ps and left no routing violation, in 31 minutes on 4 threads. The
+windows have not been checked by a sign-off DRC run yet.
 
 Placement's repair step now applies the don't-use list, which it had not
 read before (it took HB4xp67 hold buffers in run 10). Two of the 30 drawn
