@@ -334,7 +334,8 @@ test-report-exchange:
 # The whole sign-off: the flow to GDS, the hand-off views, every check of the
 # sign-off command in both modes at SS and FF, and the project's own scripts
 # with the bad inputs that each must fail. The sign-off command runs beside
-# the project's scripts to save time. Every part runs, and the target fails
+# the hand-off views and the project's scripts to save time, since it reads
+# none of them. Every part runs, and the target fails
 # if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
@@ -345,8 +346,8 @@ OWN_CHECKS := report-layout test-report-layout report-exchange test-report-excha
 .PHONY: signoff
 signoff: final
 	status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/mvbf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_WORK)/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
