@@ -31,6 +31,8 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 12     clock tree              +14.9       0        -2.2 (SS and FF)   n.r.      n.r.    n.r.
 12     global routing          +1.7        0        +5.0 (SS and FF)   0         n.r.    n.r.
 12     detailed routing        stopped     n.r.     n.r.               n.r.      6,028   n.r.
+13     clock tree              +18.3       0        0.0 (SS and FF)    n.r.      n.r.    n.r.
+13     global routing          +4.1        0        +7.8 (SS and FF)   0         n.r.    n.r.
 =====  ======================  ==========  =======  =================  ========  ======  ============
 
 Run 8's DRC count is the detailed router's after its first pass, when the
@@ -56,16 +58,18 @@ run    cells synthesized  cells placed  SLVT   exchange slack   angle unit slack
 10     74,279             71,265        4.5%   +572 ps          n.r.
 11     74,279             71,289        n.r.   n.r.             n.r.
 12     74,279             71,289        n.r.   n.r.             n.r.
+13     74,279             71,285        n.r.   n.r.             n.r.
 =====  =================  ============  =====  ===============  ==================
 
 The records are place-01 to place-06, run-07-first-layout,
-run-08-signoff, run-09-routed, run-10-release, run-11-clock-tree and run-12-wide-trunk. The RTL changed between runs 2, 3 and 4, and again for run 7
+run-08-signoff, run-09-routed, run-10-release, run-11-clock-tree, run-12-wide-trunk and run-13-leaf-split. The RTL changed between runs 2, 3 and 4, and again for run 7
 (a registered reset copy in each unit), so their figures also follow the
 units' own changes. Runs 4 and 6 used the same RTL, and runs 7 to 10 the
 frozen RTL. At global routing the hold figure is the repair's own, against
 its margin (10 ps, and 20 ps in run 10), and in run 11 the clock tree
-stage repairs to 0 ps and global routing to 20 ps (10 ps in run 12, whose
-figure is the worst hold slack itself). Run 10 is one whole
+stage repairs to 0 ps and global routing to 20 ps (10 ps in runs 12 and
+13, whose figure is the worst hold slack itself). Run 10 is one whole
 ``make signoff`` from a clean checkout. Run 11 stopped in global routing's
 hold repair. Run 12 took run 11's placement through a new clock tree
-and global routing, and was stopped in detailed routing.
+and global routing, and was stopped in detailed routing. Run 13 ran from
+the floorplan in the checkout's build folder.
