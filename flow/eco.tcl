@@ -273,14 +273,14 @@ utl::report "eco: [dict size $dirty] nets to route again, $destroyed of them had
 global_route -end_incremental
 
 # routing windows
-# The router holds every routed net in memory as it works: on the full block
-# (88,000 cells) it passed 12 GB within six minutes of its first pass over
-# 4 threads. It is therefore shown only the nets near the changed ones, in
-# windows around the changed nets' guides and pins. Every other signal net
-# loses its wire and guides for the run and gets them back after. The router
-# neither sees nor changes them, and reads a net without guides as one that
-# it need not route. A special net would not serve: the router still reads
-# its guides (DRT-0218) and wants access points for its pins (DRT-0300).
+# With ECO_ROUTE_HALO set, the router is shown only the nets near the changed
+# ones, in windows around the changed nets' guides and pins, to save memory
+# (on the full block it passed 12 GB within six minutes of its first pass
+# over 4 threads). Every other signal net loses its wire and guides for the
+# run and gets them back after. This is off by default: in run 13 the router
+# re-routed shown nets beyond the windows, across wires that it could not
+# see, and the sign-off run found 8 shorts and spacing violations. The whole
+# block is therefore routed, on a machine that has the memory for it.
 proc box_of {net} {
     set boxes {}
     foreach guide [$net getGuides] {
@@ -305,41 +305,44 @@ proc near {boxes} {
     return 0
 }
 
-set halo [expr {round([setting ECO_ROUTE_HALO 5] * [$block getDbUnitsPerMicron])}]
+set route_halo [setting ECO_ROUTE_HALO ""]
 set windows {}
-dict for {name net} $dirty {
-    set boxes [box_of $net]
-    if {[llength $boxes] == 0} continue
-    lassign [lindex $boxes 0] x1 y1 x2 y2
-    foreach box $boxes {
-        lassign $box a b c d
-        set x1 [expr {min($x1, $a)}]
-        set y1 [expr {min($y1, $b)}]
-        set x2 [expr {max($x2, $c)}]
-        set y2 [expr {max($y2, $d)}]
-    }
-    lappend windows [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
-}
 set hidden {}
-set shown 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[dict exists $dirty [$net getName]] || [near [box_of $net]]} {
-        incr shown
-        continue
+if {$route_halo ne ""} {
+    set halo [expr {round($route_halo * [$block getDbUnitsPerMicron])}]
+    dict for {name net} $dirty {
+        set boxes [box_of $net]
+        if {[llength $boxes] == 0} continue
+        lassign [lindex $boxes 0] x1 y1 x2 y2
+        foreach box $boxes {
+            lassign $box a b c d
+            set x1 [expr {min($x1, $a)}]
+            set y1 [expr {min($y1, $b)}]
+            set x2 [expr {max($x2, $c)}]
+            set y2 [expr {max($y2, $d)}]
+        }
+        lappend windows [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set rect [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    set shown 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[dict exists $dirty [$net getName]] || [near [box_of $net]]} {
+            incr shown
+            continue
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set rect [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { $wire detach }
+        lappend hidden [list $net $guides $wire]
     }
-    $net clearGuides
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { $wire detach }
-    lappend hidden [list $net $guides $wire]
+    utl::report "eco: [llength $windows] routing windows, $shown signal nets in them, [llength $hidden] set aside"
 }
-utl::report "eco: [llength $windows] routing windows, $shown signal nets in them, [llength $hidden] set aside"
 
 # detailed routing
 # The router keeps the wires that it is shown and routes the nets without
