@@ -293,8 +293,10 @@ are named by their plusargs.
        on the clock tree stage's route and 459.5 to 484.6 ps on a fresh
        route, detailed routing not clean; double spacing alone, same
        placement: 469.3 to 501.1 ps and 462.6 to 498.0 ps, registers
-       spread over 50.8 ps at SS on the fresh route (74 ps in run 11). Not
-       yet routed in detail or signed off.
+       spread over 50.8 ps at SS on the fresh route (74 ps in run 11).
+       Run 13 (double spacing, routed): core_clk skew 49.1 ps at SS and
+       41.1 ps at FF in the layout report, and the sign-off run's clocks
+       check passed.
    * - F2
      - A leaf buffer of the tree reaches flops far from it. In run 10 one
        leaf of ``u_cov.u_vector_gate`` drove five flops 75 um away (clock
@@ -313,7 +315,9 @@ are named by their plusargs.
        both before any run used it.
      - run 12's second tree on placement parasitics: 130 flops of 21 leaves
        split onto 25 buffers, worst register clock slew at TT 42.3 ps;
-       sign-off's clock slew check on the next routed run
+       run 13: 139 flops of 23 leaves onto 27 buffers, and the sign-off
+       run's clock slew check passed (at most 42.2 ps at TT in a scratch
+       timing of the extracted layout, against 67.6 ps in run 10)
    * - F3
      - The flow's SDC gives the reset ports their shift-mode hold check at
        the mean clock arrival through a reference pin, and OpenSTA moves
@@ -328,5 +332,7 @@ are named by their plusargs.
        the functional 400 ps from the edge wherever the mean lies 300 ps or
        more after the edge.
      - run 12's global routing database re-timed: setup +275.1 ps and hold
-       +19.3 ps on that path; hold in shift of the sign-off command on the
-       next routed run
+       +19.3 ps on that path; run 13: the sign-off run's slack check passed
+       in shift at SS, TT and FF (run 10: -45.9 ps at SS on the two reset
+       synchronizers), and the flow's own timing of the final layout gave
+       the core reset +281.9 ps of setup

@@ -13,8 +13,12 @@ signed off and the figures that integration needs.
 
    Every view and figure in this note comes from run 10, the whole
    ``make signoff`` from a clean checkout of commit 3f6e3a9 (see the run
-   record of run 10). The release run will replace the commit, the run and
-   the figures.
+   record of run 10). Run 13's layout met slack and clocks where run 10
+   missed them (hold in shift, clock slew and port-register skew), but its
+   timing ECO left shorts that fail LVS and the routing rules, so its
+   views are not delivered and its figures are not taken here (see the
+   run record of run 13). The release run will replace the commit, the run
+   and the figures.
 
 Delivered views
 ---------------

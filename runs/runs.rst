@@ -33,14 +33,17 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 12     detailed routing        stopped     n.r.     n.r.               n.r.      6,028   n.r.
 13     clock tree              +18.3       0        0.0 (SS and FF)    n.r.      n.r.    n.r.
 13     global routing          +4.1        0        +7.8 (SS and FF)   0         n.r.    n.r.
+13     routed, after ECO       +18.3       0        +9.0 / +0.5        n.r.      0       10,825 um2
 =====  ======================  ==========  =======  =================  ========  ======  ============
 
 Run 8's DRC count is the detailed router's after its first pass, when the
 run was stopped, and run 12's is the router's after its third pass. The
-last rows of runs 9 and 10 are the ECO stage's timing of the extracted
+last rows of runs 9, 10 and 13 are the ECO stage's timing of the extracted
 layout with the flow's constraints (setup over SS and FF, hold at FF), and
 the DRC count is the detailed router's; the sign-off figures are in their
-records, and run 10's cell area is the sign-off command's.
+records, and the cell areas of runs 10 and 13 are the sign-off command's.
+Run 13's sign-off run then found shorts that the ECO's own routing had
+left, which the router's count does not show.
 
 n.r. is not run. Run 1 tried the scripts on the units of that afternoon and
 is described in its own record only.

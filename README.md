@@ -11,47 +11,47 @@ one 24-bit sample a depth on a 32-bit AXI4-Stream port. Registers are on a
 
 ![routed layout](runs/layout.png)
 
-Run 10's routed layout (414 x 83 um), cells only, with the registers of each
+Run 13's routed layout (414 x 83 um), cells only, with the registers of each
 unit highlighted: the four SRAMs at the south edge on the west with the ring
 and covariance unit around them, the column banks and lanes in the middle,
 and the weight unit on the east.
 
 ## Targets and results
 
-The block is not signed off. Run 10 is the last whole `make signoff` from
-a clean checkout: synthesis to GDS, the hand-off views, the whole sign-off
-run in both modes at SS, TT and FF, and the project's own scripts. It ended
-in SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure.
-Run 11 rebuilt the `core_clk` tree and was judged at global routing only
-(`runs/run-11-clock-tree.rst`). Run 12 routed the tree's trunk at double
-width and spacing, which kept the balance through global routing, but that
-width is not legal in the kit and detailed routing could not clear it; the
-flow now gives the trunk double spacing only (`runs/run-12-wide-trunk.rst`). Figures are run 10's, on extracted
-parasitics, unless the row says otherwise.
+The block is not signed off. Run 13 is the latest layout: the clock trunk
+at double spacing, far flops split off their clock leaves, and the reset's
+setup bound corrected in the flow's SDC. It ran from the floorplan to GDS
+in the checkout's build folder (synthesis was the cached result of the same
+netlist) and ended with `make signoff SIGNOFF_ARGS=--record` there, so it
+is not a run from a clean checkout. The sign-off run passed slack, clocks
+and electrical, which run 10 had failed, and failed LVS on 8 shorts and
+the routing rules on 46 short and 15 spacing and cut violations, all on
+the same nets. The shorts came from the timing ECO's routing in windows
+(`runs/run-13-leaf-split.rst`), which is now off. Run 10 remains the last
+whole `make signoff` from a clean checkout. Figures are run 13's, on
+extracted parasitics, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | +5.1 ps (after the ECO's Vt swap of 58 cells; -58.6 ps before it) | `runs/run-10-release.rst` |
-| hold in func at SS, TT and FF | 0 | +15.1 ps at SS, +9.7 ps at TT, +0.4 ps at FF | `runs/run-10-release.rst` |
-| hold in shift | 0 | -45.9 ps at SS on 2 endpoints (reset ports into their synchronizers), not met | `runs/run-10-release.rst` |
-| exchange, one cycle at SS | 1.0 ns | 272.0 ps, slack +572.4 ps, wire 0.6% of the path | `runs/run-10-release.rst` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +18.3 ps (after the ECO's Vt swap of 9 cells; -37.8 ps before it in the flow's own timing) | `runs/run-13-leaf-split.rst` |
+| hold in func and shift at SS, TT and FF | 0 | +9.0 ps at SS, +7.1 ps at TT, +0.5 ps at FF in both modes, after 3 ECO hold buffers (run 10: -45.9 ps in shift) | `runs/run-13-leaf-split.rst` |
+| exchange, one cycle at SS | 1.0 ns | 271.9 ps, slack +598.7 ps, wire 5.1% of the path | `runs/run-13-leaf-split.rst` |
 | cycles per sample, sustained run | at most 4,096 | 1,757 | bench `test=workload` |
-| placed cells | about 50,000 (requirement) | 71,265 after placement, 88,420 after repair at global routing (run 10), not met | `runs/run-10-release.rst` |
-| cells, the specification's corrected plan at LANES = 2 | about 74,300 synthesized, 71,300 placed | 74,279 synthesized, 71,265 placed (run 10); 71,289 placed and 75,494 after the clock tree (run 11) | `runs/run-11-clock-tree.rst` |
-| SLVT share of cells | at most 35% | 4.5% | `runs/run-10-release.rst` |
-| utilization | 46% at the floorplan | 50.5% routed | `runs/run-10-release.rst` |
-| core_clk skew (project's target) | 60 ps | 108.2 ps at SS, not met; 57.6 ps at FF; run 11: 73.8 ps at SS, 71.5 ps at FF on a global route, not met | `runs/run-10-release.rst`, `runs/run-11-clock-tree.rst` |
-| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 648.0 ps at SS, 385.7 ps at FF, not met; run 11: 529.6 ps at SS, 337.0 ps at FF on a global route | `runs/run-10-release.rst`, `runs/run-11-clock-tree.rst` |
-| clock slew at TT (sign-off) | 60 ps | 67.6 ps on 9 of 9,613 clock pins, not met | `runs/run-10-release.rst` |
-| port-register skew at SS in func (sign-off) | 50 ps | 51.9 ps on 3 of 565 port registers, not met | `runs/run-10-release.rst` |
-| detailed routing | no violation | 0 after seven passes (2 h 34 min on 12 threads) | `runs/run-10-release.rst` |
-| static IR drop per rail | at most 3% | 0.83% VDD, 0.49% VSS | `runs/run-10-release.rst` |
-| power, sustained workload at FF | - | 37.1 mW | `runs/run-10-release.rst` |
+| placed cells | about 50,000 (requirement) | 77,057 standard cells in the final layout (layout report), 67,887 without buffers and ties (sign-off size check), not met | `runs/run-13-leaf-split.rst` |
+| cells, the specification's corrected plan at LANES = 2 | about 74,300 synthesized, 71,300 placed | 74,279 synthesized, 71,285 placed | `runs/run-13-leaf-split.rst` |
+| SLVT share of cells | at most 35% | 5.1% | `runs/run-13-leaf-split.rst` |
+| utilization | 46% at the floorplan | 47.9% routed | `runs/run-13-leaf-split.rst` |
+| core_clk skew (project's target) | 60 ps | 49.1 ps at SS, 41.1 ps at FF, met (run 10: 108.2 ps at SS) | `runs/run-13-leaf-split.rst` |
+| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 461.4 ps at SS, not met; 287.6 ps at FF (run 10: 648.0 ps and 385.7 ps) | `runs/run-13-leaf-split.rst` |
+| clock slew at TT (sign-off) | 60 ps | 36.9 ps (run 10: 67.6 ps) | `runs/run-13-leaf-split.rst` |
+| port-register skew in func (sign-off) | 50 ps | 19.0 ps at SS, 12.4 ps at TT, 14.6 ps at FF (run 10: 51.9 ps at SS) | `runs/run-13-leaf-split.rst` |
+| detailed routing | no violation | 0 after seven passes (3 h 12 min on 14 threads) | `runs/run-13-leaf-split.rst` |
+| DRC, routing rules and LVS | sign-off | DRC passed; LVS (8 shorts) and the routing rules (61 violations) failed, from the ECO's windowed routing | `runs/run-13-leaf-split.rst` |
+| static IR drop per rail | at most 3% | 0.61% VDD, 0.71% VSS | `runs/run-13-leaf-split.rst` |
+| power, sustained workload at FF | - | 35.4 mW | `runs/run-13-leaf-split.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors proved equivalent | `make ci-function`, `make mutant-proofs` |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches | `make ci-function` |
-| gatesim, equiv, rtl, crossings, size, power, IR | sign-off | pass | `runs/run-10-release.rst` |
-| DRC, routing rules and LVS | sign-off | pass | `runs/run-10-release.rst` |
-| data slew, port buffers (sign-off) | sign-off | pass | `runs/run-10-release.rst` |
+| gatesim, equiv, rtl, crossings, size, power, IR, electrical, DRC | sign-off | pass | `runs/run-13-leaf-split.rst` |
 
 ## Layout of the repository
 
@@ -102,51 +102,36 @@ a report, a review or a failing test. The outline is fixed with it: die
 414.45 x 82.89 um, core from (2.16, 2.16) to (412.29, 80.73) um.
 
 The testbench (twelve runs), coverage, mutants and the four-state check pass
-in CI, which took 34.4 and 35.0 minutes on the last two clean checkouts. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted,
-in a fresh clone whose `build/` folder began empty, in 5 hours 11 minutes:
-every stage to GDS, the hand-off views, every check of the sign-off command
-in both modes at SS, TT and FF, and the project's own scripts with their
-bad inputs. Its figures and misses are in `runs/run-10-release.rst`.
+in CI, which took 34.4 and 35.0 minutes on clean checkouts in the previous
+session and 43 minutes on a clone of c0636ea while run 13 shared the
+machine. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
+uninterrupted, in a fresh clone whose `build/` folder began empty, in
+5 hours 11 minutes (`runs/run-10-release.rst`).
 
-Open items with their figures are in `signoff/pending`: the cell count over
-the requirement, `core_clk` insertion and skew over their targets, hold in
-shift on the two reset ports (45.9 ps at SS), clock slew on one leaf
-(67.6 ps at TT against 60 ps) and the skew of three port registers (51.9 ps
-at SS against 50 ps), all from run 10. The flow now repairs hold from the
-reset ports as shift times it, builds leaves of at most 16 sinks within
-30 um, and balances the clock on global routes. Run 11 took these changes
-to global routing but not through sign-off, and a fresh global route of its
-tree still spread the registers over about 72 ps, because the router gives
-the clock nets another path on each route. In run 12 the trunk nets at
-double width and spacing kept the gate groups at 459.5 to 484.6 ps at SS
-on a fresh global route (461.0 to 481.9 ps where the clock tree stage
-balanced them), and global routing repaired hold to +5.0 ps and setup to
-+1.7 ps over SS and FF. Detailed routing then left 6,028 violations after
-three passes, 2,297 of them `Rect Only`: ASAP7 allows only the widths of
-its width tables (five times the minimum is the next one), so twice the
-minimum is not a legal wire, and the run was stopped. The flow now gives
-the trunk nets double spacing only: on the same placement a tree balanced
-with it spread its registers over 50.8 ps at SS on a fresh global route
-(73.8 ps in run 11), and it has not yet been routed in detail. This OpenSTA's `write_timing_model` leaves the timing derates out (a
-model of run 10's layout written with the clock's late derate at 0.95
-instead of 1.05 came out identical), so `scripts/handoff_timing.tcl` moves
-each setup and hold arc of the models by the derated minus the underated
-requirement at its port, both timed in the same session. On run 10's layout
-that moved the setup arcs by 32.9 to 43.3 ps at SS and 19.6 to 26.3 ps at
-FF. The read-back judges each input against the interval that the sign-off
-table allows, since that table lists one path an endpoint and can hide a
-port's own worst path behind another port's (`s_axis_tvalid` into
-`u_ring.line_accept`). With both changes the Liberty part of the read-back
-passed on run 10's corrected models at SS and FF, where the uncorrected
-models fail on 7 ports. The ECO stage mends setup by Vt swaps and hold
-with repair_timing and delay buffers, and then routes again only in windows
-5 um around the changed nets: the router holds every net that it is shown
-in memory, and on the whole block it passed 12 GB within six minutes. In a
-scratch session on run 10's routed database it put 6 buffers on the two
-reset synchronizers' first stages, took hold from -45.2 to +13.3 ps at SS
-and from -35.2 to +0.4 ps at FF (extracted again afterwards), kept setup
-at +5.2 ps and left no routing violation, in 31 minutes on 4 threads. The
-windows have not been checked by a sign-off DRC run yet.
+Run 13 closed the clock and hold misses of run 10 at their causes:
+
+- The trunk nets of the clock tree are routed at double spacing, so that
+  the balance of the gate groups survives the next global route (run 11's
+  registers spread over 73.8 ps on a fresh route).
+- Leaf buffers that reach flops farther than 35 um have those flops split
+  off onto sibling buffers before the padding. That was the clock slew
+  miss of run 10 (67.6 ps at TT on a leaf of `u_cov.u_vector_gate`).
+- The flow's SDC times the reset ports' hold as the shift mode does, and
+  counts their setup from the mean arrival with 100 ps, which starts no
+  earlier than the functional 400 ps from the edge. Run 12 had shown that
+  the old bound left the core reset's wire 90 ps and made hold and setup
+  conflict.
+- The ECO stage repairs hold on the routed database as well as setup.
+
+Its sign-off run passed slack (hold in shift included), clocks and
+electrical, and the layout report measured a `core_clk` skew of 49.1 ps at
+SS and 41.1 ps at FF. Insertion is still 461.4 ps at SS against the
+specification's 400 ps. The ECO routed its three hold buffers in windows
+around the changed nets to save memory, and the router moved nets that it
+was shown across wires that it was not: LVS found 8 shorts. The windows are
+now off by default, so the ECO routes the whole block (about 32 GB, as
+detailed routing itself), and that has not been run yet. Open items with
+their figures are in `signoff/pending`.
 
 Placement's repair step now applies the don't-use list, which it had not
 read before (it took HB4xp67 hold buffers in run 10). Two of the 30 drawn
