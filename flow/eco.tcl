@@ -277,10 +277,11 @@ global_route -end_incremental
 # ones, in windows around the changed nets' guides and pins, to save memory
 # (on the full block it passed 12 GB within six minutes of its first pass
 # over 4 threads). Every other signal net loses its wire and guides for the
-# run and gets them back after. This is off by default: in run 13 the router
-# re-routed shown nets beyond the windows, across wires that it could not
-# see, and the sign-off run found 8 shorts and spacing violations. The whole
-# block is therefore routed, on a machine that has the memory for it.
+# run and gets them back after. This is off by default: after it, run 13's
+# sign-off run found 8 shorts and spacing violations on clock nets and their
+# neighbors, since the router can move a net that it is shown across wires
+# that it cannot see. The whole block is therefore routed, on a machine that
+# has the memory for it.
 proc box_of {net} {
     set boxes {}
     foreach guide [$net getGuides] {
