@@ -1,11 +1,13 @@
 # Timing ECO on the routed block
 # openroad -threads N -exit flow/eco.tcl, with ODB_IN, ODB_OUT, SPEF, SLOW_LIBS,
-# FAST_LIBS, PLATFORM_DIR, MVBF_FLOW_SDC, MVBF_FUNC_SDC and DONT_USE_CELLS set,
-# and optionally ECO_HOLD_MARGIN and ECO_SETUP_MARGIN (ps), ECO_DELAY_CELL,
-# ECO_ROUTE_HALO (um), ECO_ROUTE_PASSES and ECO_DRC_REPORT
+# FAST_LIBS, PLATFORM_DIR, MVBF_FLOW_SDC, MVBF_FUNC_SDC, DONT_USE_CELLS,
+# ECO_PLACED_ODB and ECO_ROUTE_NETS set, and optionally ECO_HOLD_MARGIN and
+# ECO_SETUP_MARGIN (ps) and ECO_DELAY_CELL. Without a change that needs
+# routing it writes ODB_OUT; with one it writes ECO_PLACED_ODB and the nets
+# to route into ECO_ROUTE_NETS, for flow/eco_route.tcl.
 
 foreach name {ODB_IN ODB_OUT SPEF SLOW_LIBS FAST_LIBS PLATFORM_DIR
-              MVBF_FLOW_SDC MVBF_FUNC_SDC DONT_USE_CELLS} {
+              MVBF_FLOW_SDC MVBF_FUNC_SDC DONT_USE_CELLS ECO_PLACED_ODB ECO_ROUTE_NETS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "ERROR $name is not set"
         exit 1
@@ -272,145 +274,17 @@ dict for {name net} $dirty {
 utl::report "eco: [dict size $dirty] nets to route again, $destroyed of them had wires"
 global_route -end_incremental
 
-# routing windows
-# With ECO_ROUTE_HALO set, the router is shown only the nets near the changed
-# ones, in windows around the changed nets' guides and pins, to save memory
-# (on the full block it passed 12 GB within six minutes of its first pass
-# over 4 threads). Every other signal net loses its wire and guides for the
-# run and gets them back after. This is off by default: after it, run 13's
-# sign-off run found 8 shorts and spacing violations on clock nets and their
-# neighbors, since the router can move a net that it is shown across wires
-# that it cannot see. The whole block is therefore routed, on a machine that
-# has the memory for it.
-proc box_of {net} {
-    set boxes {}
-    foreach guide [$net getGuides] {
-        set rect [$guide getBox]
-        lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
-    foreach iterm [$net getITerms] {
-        set rect [[$iterm getInst] getBBox]
-        lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
-    return $boxes
-}
-
-proc near {boxes} {
-    foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        foreach window $::windows {
-            lassign $window a b c d
-            if {$x1 <= $c && $x2 >= $a && $y1 <= $d && $y2 >= $b} { return 1 }
-        }
-    }
-    return 0
-}
-
-set route_halo [setting ECO_ROUTE_HALO ""]
-set windows {}
-set hidden {}
-if {$route_halo ne ""} {
-    set halo [expr {round($route_halo * [$block getDbUnitsPerMicron])}]
-    dict for {name net} $dirty {
-        set boxes [box_of $net]
-        if {[llength $boxes] == 0} continue
-        lassign [lindex $boxes 0] x1 y1 x2 y2
-        foreach box $boxes {
-            lassign $box a b c d
-            set x1 [expr {min($x1, $a)}]
-            set y1 [expr {min($y1, $b)}]
-            set x2 [expr {max($x2, $c)}]
-            set y2 [expr {max($y2, $d)}]
-        }
-        lappend windows [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
-    }
-    set shown 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        if {[dict exists $dirty [$net getName]] || [near [box_of $net]]} {
-            incr shown
-            continue
-        }
-        set guides {}
-        foreach guide [$net getGuides] {
-            set rect [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        $net clearGuides
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { $wire detach }
-        lappend hidden [list $net $guides $wire]
-    }
-    utl::report "eco: [llength $windows] routing windows, $shown signal nets in them, [llength $hidden] set aside"
-}
-
-# detailed routing
-# The router keeps the wires that it is shown and routes the nets without
-# them. It can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched, beside a new cell: that net loses its wire too and
-# the router runs again. Each of its passes still sweeps the whole block
-# (about 2.5 minutes on 4 threads here), so their number is bounded.
-set drc_report [setting ECO_DRC_REPORT [file rootname $::env(ODB_OUT)]_eco_drc.rpt]
-set route_passes [setting ECO_ROUTE_PASSES 20]
-proc route {} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        # The error's text is in the log, not in the Tcl result.
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::drc_report -droute_end_iter $::route_passes -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            set violations [detailed_route_num_drvs]
-            utl::report "eco: detailed routing left $violations violations"
-            if {$violations} { fail "the router left violations" }
-            return
-        }
-        if {![string match *DRT-1231* $message]} break
-        set nets 0
-        foreach line [lsearch -all -inline [split $log \n] *DRT-1231*] {
-            foreach token [regexp -all -inline {\S+/\S+} $line] {
-                set term [$block findITerm [string trim $token "()."]]
-                if {$term eq "NULL"} continue
-                set net [$term getNet]
-                if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-                odb::dbWire_destroy [$net getWire]
-                incr nets
-            }
-        }
-        if {$nets == 0} break
-        utl::report "eco: DRT-1231 on $nets routed nets, which lose their wires for another run"
-    }
-    fail "detailed routing stopped: $message"
-}
-route
-
-# New wires can break antenna rules again.
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
-    repair_antennas
-    route
-}
-
-# nets set aside
-foreach entry $hidden {
-    lassign $entry net guides wire
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    if {$wire ne "NULL"} { $wire attach $net }
-    foreach guide $guides {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
-        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $connected
-    }
-}
-if {[check_antennas]} {
-    fail "antenna violations are left after repair"
-}
-
-if {$fill_count} {
-    filler_placement [dict keys $fill_masters]
-}
-global_connect
-check_placement -verbose
-slacks "routed again, new nets without parasitics"
-write_db $::env(ODB_OUT)
+# pin access
+# The router holds every other net as it is and routes only these, in a
+# session of its own (flow/eco_route.tcl). Its access points are computed
+# here for the whole block, with the new cells in place and every net
+# still a plain one: the router stops while it writes access points for
+# the pins of held nets. A whole-block route in the ECO, tried on run 13's
+# routed database, went over every part of the block again and had 1,195
+# violations at 30% of its first pass, 35 minutes in, when it was stopped.
+pin_access
+set f [open $::env(ECO_ROUTE_NETS) w]
+puts $f [list nets [dict keys $dirty] fill_masters [dict keys $fill_masters]]
+close $f
+utl::report "eco: [dict size $dirty] nets for the router, in $::env(ECO_ROUTE_NETS)"
+write_db $::env(ECO_PLACED_ODB)
