@@ -340,6 +340,15 @@ test-report-exchange:
 	    if [ $$? -eq 0 ]; then echo "exchange_margin passed the report"; exit 1; fi; \
 	    grep -F "FAIL $$(sed -n 's/^# expect: //p' tests/cases/exchange_margin.env)" $(REPORTS)/exchange_margin.log
 
+# the shapes that the ECO's routing holds, against the wires they stand for,
+# and the bad DEFs that the check must fail
+.PHONY: check-hold-nets test-hold-nets
+check-hold-nets:
+	ODB=$(LAYOUT) WORK=$(FLOW_WORK)/hold-nets $(OPENROAD) scripts/check_hold_nets.tcl
+
+test-hold-nets:
+	sh scripts/test_hold_nets.sh $(LAYOUT)
+
 # The whole sign-off: the flow to GDS, the hand-off views, every check of the
 # sign-off command in both modes at SS and FF, and the project's own scripts
 # with the bad inputs that each must fail. The sign-off command runs beside
@@ -350,7 +359,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS := report-layout test-report-layout report-exchange test-report-exchange scan-shift \
     test-scan-shift xcheck test-xcheck test-bench-faults test-power-sources test-handoff-readback \
-    mutant-proofs test-mutant-proofs
+    mutant-proofs test-mutant-proofs check-hold-nets test-hold-nets
 
 .PHONY: signoff
 signoff: final

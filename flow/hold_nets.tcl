@@ -7,7 +7,8 @@
 # patches (RECT) and its wire decoder cannot return them in Tcl.
 
 # shapes of each net's routing in the NETS section of a DEF:
-# dict net -> list of {rect layer x1 y1 x2 y2} and {via name x y}
+# dict net -> list of {rect layer x1 y1 x2 y2} and {via name x y}, for the
+# nets in the dict $wanted that have routing there
 proc def_net_shapes {def_file wanted} {
     set tech [[ord::get_db] getTech]
     set block [ord::get_db_block]
@@ -29,7 +30,8 @@ proc def_net_shapes {def_file wanted} {
         if {[lindex $tokens 0] ne "-"} continue
         set name [lindex $tokens 1]
         if {![dict exists $wanted $name]} continue
-        dict set shapes $name [def_route_shapes $tokens $scale]
+        set route [def_route_shapes $tokens $scale]
+        if {[llength $route]} { dict set shapes $name $route }
     }
     close $f
     return $shapes
