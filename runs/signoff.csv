@@ -8,8 +8,8 @@ mvbf,exceptions,13
 mvbf,hold_slack_ns,0.000476
 mvbf,max_delays_ns,11
 mvbf,period_ns,1
-mvbf,power_mw,35.3533
-mvbf,setup_slack_ns,0.018279
+mvbf,power_mw,35.3529
+mvbf,setup_slack_ns,0.018357
 mvbf,synth_cells,74279
 mvbf,timed_endpoints,40292
-mvbf,wire_length_um,471014
+mvbf,wire_length_um,471011
