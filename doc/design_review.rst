@@ -336,3 +336,25 @@ are named by their plusargs.
        in shift at SS, TT and FF (run 10: -45.9 ps at SS on the two reset
        synchronizers), and the flow's own timing of the final layout gave
        the core reset +281.9 ps of setup
+   * - F4
+     - The timing ECO's routing changes wires that it should keep. Run 13's
+       ECO showed the router only the nets in windows 5 um around its six
+       changed nets, with every other wire set aside: the router re-routed
+       nets that it was shown across wires that it was not, and sign-off
+       found 8 LVS shorts and 61 routing violations. Routing the whole
+       block instead made the router go over every region again (1,195
+       violations at 30% of its first pass after 35 minutes, and a
+       ``DRT-1231`` stop on a pin of a net that the ECO had not touched).
+     - high
+     - The ECO routes in a session of its own, with every other routed net
+       held as special wires of its own shapes (read from a DEF of the
+       block), so that the router sees the whole block and moves nothing
+       else; access points come from a pin access pass over the whole
+       block before the nets are held (``flow/eco_route.tcl``,
+       ``flow/hold_nets.tcl``). The run fails if a held net comes back
+       with another wire length, if the router leaves a violation or a
+       net to route without a wire, or on an antenna violation.
+     - run 14 on run 13's routed database: 6 nets routed with 77,416
+       held, 0 violations, every held wire back with its length, ECO
+       stage about 15 minutes; the sign-off run's routing and LVS checks
+       (see the run record of run 14)

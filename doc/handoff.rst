@@ -11,14 +11,14 @@ signed off and the figures that integration needs.
 
 .. note::
 
-   Every view and figure in this note comes from run 10, the whole
-   ``make signoff`` from a clean checkout of commit 3f6e3a9 (see the run
-   record of run 10). Run 13's layout met slack and clocks where run 10
-   missed them (hold in shift, clock slew and port-register skew), but its
-   timing ECO left shorts that fail LVS and the routing rules, so its
-   views are not delivered and its figures are not taken here (see the
-   run record of run 13). The release run will replace the commit, the run
-   and the figures.
+   Every view and figure in this note comes from run 14 (see its run
+   record): run 13's placed, clock-tree and routed block taken through the
+   timing ECO at commit b7daac2, then fill, GDS, the hand-off views and
+   ``make signoff SIGNOFF_ARGS=--record``, all in the checkout's build
+   folder. Its sign-off run ended in SIGNOFF PASS. It is not a run from a
+   clean checkout, so release 1.0 is not declared; the release run will
+   replace the commit and the run, and a clean clone has reproduced run
+   13's placement byte for byte, so the figures are expected to stand.
 
 Delivered views
 ---------------
@@ -51,34 +51,21 @@ chip must time the block from its netlist, its SPEF and ``mvbf_shift.sdc``.
 Sign-off status
 ---------------
 
-The block is not signed off. Run 10's sign-off run ended in SIGNOFF FAIL
-with 24 checks passed and three failed (slack, clocks and electrical). The
-electrical check failed only on two rows of the open-item list that no
-longer applied. After those rows were renewed, a repeated run of the three
-checks on the same layout gave electrical PASS and slack and clocks OPEN,
-with every failing item under its row. The open items are:
+Run 14's sign-off run ended in SIGNOFF PASS: all 28 applicable checks
+passed in both modes at SS, TT and FF (lock, design, size, structure,
+placement, grid, crossings, macros, equiv, bench, coverage, electrical,
+parasitics, corners, slack, lvs, power, exceptions, constrained, clocks,
+sdc, gatesim, ir, drc, rtl, routing, mutants and goals). Two targets of the
+project's own are not met and stay open:
 
 ==============================  ==========================  =================
 item                            measured                    limit
 ==============================  ==========================  =================
-hold in shift, SS / TT / FF     -45.9 / -37.4 / -35.1 ps    0
-                                on 2 of 20,028 endpoints
-                                (``core_rst_n`` and
-                                ``apb_presetn`` into their
-                                synchronizers)
-clock slew at TT                67.6 ps on 9 of 9,613       60 ps
-                                clock pins
-port-register skew, func, SS    51.9 ps on 3 of 565         50 ps
-                                port registers
-``core_clk`` insertion          648.0 ps SS, 385.7 ps FF    300 ps (project)
-``core_clk`` skew               108.2 ps SS, 57.6 ps FF     60 ps (project)
-placed cells                    88,420                      about 50,000
-                                                            (plan)
+``core_clk`` insertion          461.5 ps SS, 287.6 ps FF    400 ps
+                                (layout report)             (specification)
+placed cells                    77,057 in the final         about 50,000
+                                layout                      (requirement)
 ==============================  ==========================  =================
-
-The hold misses in shift lie on the two reset ports, which the tester holds
-inactive while it shifts. They still fail the sign-off run and are listed
-as open.
 
 The read-back of the views (section Read-back of the views) adds these
 items for integration:
@@ -86,13 +73,13 @@ items for integration:
 - The timing models carry the 5% derates of the sign-off run in their
   setup and hold arcs. ``write_timing_model`` leaves the derates out, so
   the hand-off script moves each check arc by the derated minus the
-  underated requirement at its port. On run 10's layout the setup arcs
-  moved by 32.9 to 43.3 ps at SS and 19.6 to 26.3 ps at FF, and the models
-  then agreed with the sign-off run within 12.7 ps at SS and 7.2 ps at FF
-  (models written again from run 10's final database). The clock-to-output
-  arcs are left as written, since the chip derates them as it derates any
-  cell delay, and agree with the sign-off run within 13 ps, on the
-  pessimistic side.
+  underated requirement at its port. On run 14's layout the setup arcs
+  moved by 1.4 to 35.7 ps at SS and 0.7 to 22.7 ps at FF, and the hold
+  arcs by 4.7 to 26.5 ps and 2.7 to 15.8 ps. The setup arcs then agree
+  with the sign-off run within 6.7 ps at SS and 3.5 ps at FF. The
+  clock-to-output arcs are left as written, since the chip derates them
+  as it derates any cell delay, and lie 6.8 to 14.8 ps under the sign-off
+  run's figures, on the pessimistic side.
 - The timing models give VDD and VSS as plain input pins without arcs,
   not as supply pins.
 - The scan chain order and inversion are not yet among the views (section
@@ -102,36 +89,35 @@ The exchange
 ------------
 
 The bank-to-bank exchange of the eigen engine closes in its single cycle at
-SS with 572.4 ps of slack. Its worst path runs from bank 7 to bank 5 (entry
-7 to entry 5, as the permutation moves it), 272.0 ps from the launch clock
-pin to the capture D pin, of which 1.7 ps is wire, a share of 0.6%. We take
-the share as the sum of the net delays along the whole path, from the
-launch clock pin to the capture D pin, over that path's delay. The path is
-23.7 um long (driver to load, summed over its nets) and needs no repeater
-for its distance. Its seven buffers and inverters are six hold buffers
-(BUFx2), which hold repair put on the short exchange paths, and the INVx1
-behind the OA222x2 of the bank's D mux. The worst exchange is therefore set
-by cells and not by wire.
+SS with 598.7 ps of slack. Its worst path runs from bank 5 to bank 3
+(``g_entry[11].value[5]``, entry 11 as the permutation moves it),
+271.9 ps from the launch clock pin to the capture D pin, of which 13.8 ps
+is wire, a share of 5.1%. We take the share as the sum of the net delays
+along the whole path, from the launch clock pin to the capture D pin, over
+that path's delay. The path is 66.6 um long (driver to load, summed over
+its nets) and passes through the OA222x2 of the bank's D mux and the INVx1
+behind it, which ``scripts/report_exchange.tcl`` counts as one of the
+path's two repeater positions; it has no buffer added for its distance.
+The worst exchange is therefore set by cells and not by wire.
 
 The worst path of each direction between bank pairs differs, so each is
 given. Bank pairs lie west to east in the order (0, 1), (2, 3), (4, 5),
-(6, 7).
+(6, 7), but placement has drawn the eight banks together in the middle of
+the block: their registers are centred between x = 187.6 and 246.6 um.
 
 =============  ======  ==========  ==========  =============  ===========  =========
-direction      banks   slack (ps)  delay (ps)  wire (ps)      length (um)  buffers
-                                                                           and
-                                                                           inverters
+direction      banks   slack (ps)  delay (ps)  wire (ps)      length (um)  repeaters
 =============  ======  ==========  ==========  =============  ===========  =========
-west           7 to 5  572.4       272.0       1.7 (0.6%)     23.7         7
-within a pair  6 to 7  588.6       261.8       0.6 (0.2%)     6.5          6
-east           2 to 4  606.2       291.7       22.7 (7.8%)    60.3         0
+west           5 to 3  598.7       271.9       13.8 (5.1%)    66.6         1
+east           2 to 4  648.6       244.0       8.4 (3.5%)     32.8         1
+within a pair  0 to 0  693.2       209.7       2.2 (1.1%)     10.7         0
 =============  ======  ==========  ==========  =============  ===========  =========
 
-The eastward path is the longest and has the largest wire share, and it
-still has 606 ps of slack. Every one of the eight moves has a path, and no
-other pair of banks has a path to a D pin. These figures come from
-``scripts/report_exchange.tcl`` on the final database with the hand-off SPEF
-and the func constraints at SS. The layout report gives the same worst path
+The worst path within a pair stays in bank 0 (entry 7 to entry 5). Every
+one of the eight moves has a path, and no other pair of banks has a path
+to a D pin. These figures come from ``scripts/report_exchange.tcl`` on
+the final database with the hand-off SPEF and the func constraints at SS,
+in run 14's ``make signoff``. The layout report gives the same worst path
 and share.
 
 Outline and pins
@@ -173,19 +159,20 @@ chip's straps lie elsewhere, the feed points and the drop below no longer
 hold.
 
 The sustained workload of the testbench (1 GHz, func mode, FF) draws
-37.1 mW, with the static drop at those feed points:
+35.4 mW in run 14's sign-off run, with the static drop at those feed
+points:
 
 ==========================  =========
 figure                      value
 ==========================  =========
-total power                 37.1 mW
-internal                    22.7 mW
-switching                   7.8 mW
+total power                 35.4 mW
+internal                    21.6 mW
+switching                   7.2 mW
 leakage                     0.6 mW
-clock network               7.7 mW
+clock network               6.2 mW
 four SRAMs                  17.3 mW
-static drop, VDD            0.83% (6.4 mV at 0.77 V)
-static drop, VSS            0.49% (3.7 mV)
+static drop, VDD            0.61% (4.7 mV)
+static drop, VSS            0.71% (5.5 mV)
 ==========================  =========
 
 The SRAM views are abstracts with typical-only timing, so the SRAM power
@@ -201,15 +188,17 @@ registers (integration notes, section Timing at the boundary).
 ==============  ===========  ===========  ================  ================
 clock           mean, SS     mean, FF     latest, SS        latest, FF
 ==============  ===========  ===========  ================  ================
-``core_clk``    557.0 ps     334.2 ps     648.0 ps          385.7 ps
-``apb_pclk``    141.2 ps     83.4 ps      162.7 ps          96.6 ps
+``core_clk``    404.3 ps     249.8 ps     461.5 ps          287.6 ps
+``apb_pclk``    135.5 ps     80.1 ps      161.2 ps          95.7 ps
 ==============  ===========  ===========  ================  ================
 
 The mean arrivals are the sign-off run's, and the latest arrivals the
-layout report's. The timing models give ``core_clk`` a clock tree path of
-592.0 ps (rising) and 659.0 ps (falling) at SS and 357.1 and 372.8 ps at
-FF. A chip tool that balances on these instead of the mean arrival moves
-the port budgets by the difference, 35 to 102 ps at SS.
+layout report's (with the 5% late derate). The timing models give
+``core_clk`` a longest clock tree path of 414.8 ps (rising) and 442.3 ps
+(falling) at SS and 263.9 and 280.2 ps at FF, and a shortest of 350.1 and
+378.0 ps at SS and 216.3 and 224.0 ps at FF. A chip tool that balances on
+the longest path instead of the mean arrival moves the port budgets by the
+difference, 10.5 ps on the rising edge at SS (14.1 ps at FF).
 
 Resets and scan chains
 ----------------------
@@ -243,7 +232,7 @@ chain  ports                                     clock         flops   inverting
 
 The lengths and inversions are traced from the delivered netlist by
 ``make scan-shift``, which also shifted 1,605 cycles through all eight
-chains in run 10. The chain order that a test program needs is in that
+chains in run 14. The chain order that a test program needs is in that
 target's chain description (``build/scan-shift/netlist/chains.txt``), which
 is not yet copied among the views.
 
@@ -259,7 +248,7 @@ Read-back of the views
 ``scripts/handoff_readback.tcl`` reads every view back as integration does,
 each in an OpenROAD session of its own, and fails on any mismatch or on a
 view it cannot read. The GDS is read by ``scripts/handoff_gds.py`` in
-KLayout. On run 10's views it gave:
+KLayout. On run 14's views it gave:
 
 =====================  ===================================================  ======
 view                   what was checked                                     result
@@ -269,15 +258,14 @@ LEF                    size against the frozen outline, every pin's edge    pass
                        final database, M7 supply straps, every feed point
                        on a strap of its net, obstructions on M1 to M7,
                        nothing on V7 to M9
-Liberty, SS and FF     read by OpenSTA, one cell ``mvbf``, ports equal to   fail,
-                       the LEF pins, core_clk clock-to-output and setup     pass
-                       arcs against the sign-off run's port slacks (run     once
-                       10's delivered models without the derates; models    the
-                       written again with them)                             derates
-                                                                            are in
+Liberty, SS and FF     read by OpenSTA, one cell ``mvbf``, ports equal to   pass
+                       the LEF pins, the 310 core_clk clock-to-output and
+                       setup arcs against the sign-off run's port slacks
+                       (largest difference 14.8 ps at SS and 8.0 ps at
+                       FF, limit 20 ps)
 netlists               both read and linked, the same instances, cells and  pass
                        nets as the final database (``mvbf.v`` leaves out
-                       the 3,692 taps and 116,398 fill and decap cells),
+                       the 3,692 taps and 117,266 fill and decap cells),
                        every supply pin of ``mvbf_pg.v`` on its rail
 SDC, func and shift    read on ``mvbf.v``, every one of 2,799 and 2,795     pass
                        object queries matched

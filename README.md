@@ -11,47 +11,48 @@ one 24-bit sample a depth on a 32-bit AXI4-Stream port. Registers are on a
 
 ![routed layout](runs/layout.png)
 
-Run 13's routed layout (414 x 83 um), cells only, with the registers of each
+Run 14's routed layout (414 x 83 um), cells only, with the registers of each
 unit highlighted: the four SRAMs at the south edge on the west with the ring
 and covariance unit around them, the column banks and lanes in the middle,
 and the weight unit on the east.
 
 ## Targets and results
 
-The block is not signed off. Run 13 is the latest layout: the clock trunk
-at double spacing, far flops split off their clock leaves, and the reset's
-setup bound corrected in the flow's SDC. It ran from the floorplan to GDS
-in the checkout's build folder (synthesis was the cached result of the same
-netlist) and ended with `make signoff SIGNOFF_ARGS=--record` there, so it
-is not a run from a clean checkout. The sign-off run passed slack, clocks
-and electrical, which run 10 had failed, and failed LVS on 8 shorts and
-the routing rules on 46 short and 15 spacing and cut violations, all on
-the same nets. The shorts came from the timing ECO's routing in windows
-(`runs/run-13-leaf-split.rst`), which is now off. Run 10 remains the last
-whole `make signoff` from a clean checkout. Figures are run 13's, on
-extracted parasitics, unless the row says otherwise.
+Run 14 is signed off: its sign-off run ended in SIGNOFF PASS, with all 28
+applicable checks passed. Run 14 is run 13's routed block (the same
+placement, clock tree and detailed routing) taken through the timing ECO
+again, now with every net but the six new ones held in place, then fill,
+GDS and `make signoff SIGNOFF_ARGS=--record` in the checkout's build folder
+at commit b7daac2. It is not a run from a clean checkout, so release 1.0 is
+not declared: the whole `make signoff` from an empty build folder is still
+to be run. A clean clone of b63fc38 reproduced run 13's synthesis,
+floorplan and placement databases byte for byte before it was stopped, and
+the flow has not changed up to detailed routing since. Two targets of the
+project's own are not met (insertion and the placed-cell count), each in
+`signoff/pending` with its figure. Figures are run 14's, on extracted
+parasitics, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | +18.3 ps (after the ECO's Vt swap of 9 cells; -37.8 ps before it in the flow's own timing) | `runs/run-13-leaf-split.rst` |
-| hold in func and shift at SS, TT and FF | 0 | +9.0 ps at SS, +7.1 ps at TT, +0.5 ps at FF in both modes, after 3 ECO hold buffers (run 10: -45.9 ps in shift) | `runs/run-13-leaf-split.rst` |
-| exchange, one cycle at SS | 1.0 ns | 271.9 ps, slack +598.7 ps, wire 5.1% of the path | `runs/run-13-leaf-split.rst` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +18.4 ps (after the ECO's Vt swap of 9 cells; -37.8 ps before it in the flow's own timing) | `runs/run-14-held-eco.rst` |
+| hold in func and shift at SS, TT and FF | 0 | +9.0 ps at SS, +5.4 ps at TT, +0.5 ps at FF in both modes, after 3 ECO hold buffers (run 10: -45.9 ps in shift) | `runs/run-14-held-eco.rst` |
+| exchange, one cycle at SS | 1.0 ns | 271.9 ps, slack +598.7 ps, wire 5.1% of the path | `runs/run-14-held-eco.rst` |
 | cycles per sample, sustained run | at most 4,096 | 1,757 | bench `test=workload` |
-| placed cells | about 50,000 (requirement) | 77,057 standard cells in the final layout (layout report), 67,887 without buffers and ties (sign-off size check), not met | `runs/run-13-leaf-split.rst` |
+| placed cells | about 50,000 (requirement) | 77,057 standard cells in the final layout (layout report), 67,887 without buffers and ties (sign-off size check), not met | `runs/run-14-held-eco.rst` |
 | cells, the specification's corrected plan at LANES = 2 | about 74,300 synthesized, 71,300 placed | 74,279 synthesized, 71,285 placed | `runs/run-13-leaf-split.rst` |
-| SLVT share of cells | at most 35% | 5.1% | `runs/run-13-leaf-split.rst` |
-| utilization | 46% at the floorplan | 47.9% routed | `runs/run-13-leaf-split.rst` |
-| core_clk skew (project's target) | 60 ps | 49.1 ps at SS, 41.1 ps at FF, met (run 10: 108.2 ps at SS) | `runs/run-13-leaf-split.rst` |
-| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 461.4 ps at SS, not met; 287.6 ps at FF (run 10: 648.0 ps and 385.7 ps) | `runs/run-13-leaf-split.rst` |
-| clock slew at TT (sign-off) | 60 ps | 36.9 ps (run 10: 67.6 ps) | `runs/run-13-leaf-split.rst` |
-| port-register skew in func (sign-off) | 50 ps | 19.0 ps at SS, 12.4 ps at TT, 14.6 ps at FF (run 10: 51.9 ps at SS) | `runs/run-13-leaf-split.rst` |
-| detailed routing | no violation | 0 after seven passes (3 h 12 min on 14 threads) | `runs/run-13-leaf-split.rst` |
-| DRC, routing rules and LVS | sign-off | DRC passed; LVS (8 shorts) and the routing rules (61 violations) failed, from the ECO's windowed routing | `runs/run-13-leaf-split.rst` |
-| static IR drop per rail | at most 3% | 0.61% VDD, 0.71% VSS | `runs/run-13-leaf-split.rst` |
-| power, sustained workload at FF | - | 35.4 mW | `runs/run-13-leaf-split.rst` |
+| SLVT share of cells | at most 35% | 5.1% | `runs/run-14-held-eco.rst` |
+| utilization | 46% at the floorplan | 47.9% routed | `runs/run-14-held-eco.rst` |
+| core_clk skew (project's target) | 60 ps | 49.1 ps at SS, 41.1 ps at FF, met (run 10: 108.2 ps at SS) | `runs/run-14-held-eco.rst` |
+| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 461.5 ps at SS, not met; 287.6 ps at FF (run 10: 648.0 ps and 385.7 ps) | `runs/run-14-held-eco.rst` |
+| clock slew at TT (sign-off) | 60 ps | 36.9 ps (run 10: 67.6 ps) | `runs/run-14-held-eco.rst` |
+| port-register skew in func (sign-off) | 50 ps | 19.0 ps at SS, 12.4 ps at TT, 14.7 ps at FF (run 10: 51.9 ps at SS) | `runs/run-14-held-eco.rst` |
+| detailed routing | no violation | 0 after seven passes in run 13 (3 h 12 min on 14 threads); 0 after the ECO's routing of its 6 nets in run 14 | `runs/run-13-leaf-split.rst`, `runs/run-14-held-eco.rst` |
+| DRC, routing rules and LVS | sign-off | pass (run 13: 8 LVS shorts and 61 routing violations from the ECO's windowed routing) | `runs/run-14-held-eco.rst` |
+| static IR drop per rail | at most 3% | 0.61% VDD, 0.71% VSS | `runs/run-14-held-eco.rst` |
+| power, sustained workload at FF | - | 35.4 mW | `runs/run-14-held-eco.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors proved equivalent | `make ci-function`, `make mutant-proofs` |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches | `make ci-function` |
-| gatesim, equiv, rtl, crossings, size, power, IR, electrical, DRC | sign-off | pass | `runs/run-13-leaf-split.rst` |
+| gatesim, equiv, rtl, crossings, size, power, IR, electrical, DRC, LVS | sign-off | pass | `runs/run-14-held-eco.rst` |
 
 ## Layout of the repository
 
@@ -82,9 +83,11 @@ that it uses and checks that the others are present.
 | `make final` | synthesis, floorplan, placement, clock tree, routing, the timing ECO, fill and GDS, each stage redone when the content of its inputs changes |
 | `make handoff` | LEF, Liberty at SS and FF, netlists, SPEF and SDC by mode, and the GDS |
 | `make signoff` | the whole flow, the hand-off views, the whole sign-off run and every project check with its bad inputs |
+| `make own-checks` | the project's checks with their bad inputs, four at a time, on the built layout |
 
 The project's own checks, each with bad inputs in `tests/cases/` that it
-must fail: `scan-shift` (gate-level shift through all eight chains),
+must fail: `check-hold-nets` (the shapes that the ECO's routing holds,
+against the routed wires), `scan-shift` (gate-level shift through all eight chains),
 `xcheck` (four-state Icarus run, no control output unknown after reset),
 `report-layout` (utilization, SLVT share, clock skew and insertion, the
 exchange's slack and wire share, clock slew where an SDC limits it),
@@ -102,7 +105,7 @@ a report, a review or a failing test. The outline is fixed with it: die
 414.45 x 82.89 um, core from (2.16, 2.16) to (412.29, 80.73) um.
 
 The testbench (twelve runs), coverage, mutants and the four-state check pass
-in CI, which took 34.4 and 35.0 minutes on clean checkouts in the previous
+in CI, which took 34.4 and 35.0 minutes on clean checkouts in an earlier
 session and 43 minutes on a clone of c0636ea while run 13 shared the
 machine. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
 uninterrupted, in a fresh clone whose `build/` folder began empty, in
@@ -123,15 +126,29 @@ Run 13 closed the clock and hold misses of run 10 at their causes:
   conflict.
 - The ECO stage repairs hold on the routed database as well as setup.
 
-Its sign-off run passed slack (hold in shift included), clocks and
-electrical, and the layout report measured a `core_clk` skew of 49.1 ps at
-SS and 41.1 ps at FF. Insertion is still 461.4 ps at SS against the
-specification's 400 ps. The ECO routed its three hold buffers in windows
-around the changed nets to save memory, and the router moved nets that it
-was shown across wires that it was not: LVS found 8 shorts. The windows are
-now off by default, so the ECO routes the whole block (about 32 GB, as
-detailed routing itself), and that has not been run yet. Open items with
-their figures are in `signoff/pending`.
+Its sign-off run failed only LVS and the routing rules, on shorts that the
+ECO's routing in windows had left. Run 14 took run 13's routed block
+through the ECO again, which now routes its new nets in a session of its
+own with every other routed net held as special wires of its own shapes
+(`flow/eco_route.tcl`, `flow/hold_nets.tcl`): the six nets of three hold
+buffers routed clean in 3 minutes, every held wire came back unchanged,
+the ECO stage took about 15 minutes, and the sign-off run passed. A
+whole-block route in the ECO, tried first, went over every region of the
+block again and was stopped after 35 minutes at 1,195 violations in its
+first pass. `make check-hold-nets` compares the held shapes with the
+database's own wires, and `make test-hold-nets` runs the bad DEFs that it
+must fail.
+
+Insertion is still 461.5 ps at SS against the specification's 400 ps,
+after three attempts, and the placed-cell count is over the requirement's
+estimate; both are listed with their figures in `signoff/pending`. A whole
+`make signoff` from a clean checkout is expected to take about 5 hours 35
+minutes now: about 4 hours 40 minutes to the end of detailed routing (run
+13's stages and a clean clone's placement), 25 minutes for the ECO and the
+final stage, and the sign-off command's half hour, now that the project's
+checks run four at a time beside it (`make own-checks`, not yet timed in
+a whole run; one after the other they took an hour in run 14). That run
+is what release 1.0 waits for.
 
 Placement's repair step now applies the don't-use list, which it had not
 read before (it took HB4xp67 hold buffers in run 10). Two of the 30 drawn
