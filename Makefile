@@ -361,14 +361,31 @@ OWN_CHECKS := report-layout test-report-layout report-exchange test-report-excha
     test-scan-shift xcheck test-xcheck test-bench-faults test-power-sources test-handoff-readback \
     mutant-proofs test-mutant-proofs check-hold-nets test-hold-nets
 
+# The project's own checks run CHECK_JOBS at a time, each into a log of its
+# own, which is printed in the list's order once all have ended. Run one
+# after the other, with the hand-off views ahead of them, they took an hour
+# of run 14's make signoff, beside a sign-off run of half an hour. Each
+# uses a work folder of its own.
+CHECK_JOBS ?= 4
+CHECKS_WORK := $(FLOW_WORK)/checks
+.PHONY: own-checks
+own-checks:
+	rm -rf $(CHECKS_WORK); mkdir -p $(CHECKS_WORK); \
+	printf '%s\n' $(OWN_CHECKS) | xargs -P $(CHECK_JOBS) -I{} sh -c \
+	    '$(MAKE) --no-print-directory {} > $(CHECKS_WORK)/{}.log 2>&1; echo "{} $$?" >> $(CHECKS_WORK)/status'; \
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	    cat $(CHECKS_WORK)/$$check.log; \
+	    grep -qx "$$check 0" $(CHECKS_WORK)/status || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 .PHONY: signoff
 signoff: final
 	status=0; \
 	signoff run signoff/mvbf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_WORK)/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
-	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$run || { echo "make signoff: the sign-off run failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff-readback || { echo "make signoff: handoff-readback failed"; status=1; }; \
 	cat $(FLOW_WORK)/signoff.log; \

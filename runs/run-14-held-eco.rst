@@ -168,9 +168,12 @@ placement (the clone, on 7 cores), 17 for the clock tree, 30 for global
 routing, 3 h 12 min for detailed routing, 15 for the ECO, 10 for the
 final stage and about an hour for the sign-off command, the hand-off views
 and the checks. That is about 6 h 5 min. The project's checks now run four
-at a time (``make own-checks``), which should bring the last part near the
-sign-off command's half hour, and the total to about 5 h 35 min; that has
-not been timed in a whole run.
+at a time (``make own-checks``). Run so on this layout after the sign-off
+run, with a CI run sharing the machine for its first minutes, they took
+15.8 minutes, and only ``report-layout`` failed, on insertion as above.
+Beside the sign-off command they should bring the last part to about 40
+minutes and the whole run to about 5 h 45 min; that has not been timed in
+a whole run.
 
 What follows
 ------------

@@ -142,13 +142,14 @@ must fail.
 Insertion is still 461.5 ps at SS against the specification's 400 ps,
 after three attempts, and the placed-cell count is over the requirement's
 estimate; both are listed with their figures in `signoff/pending`. A whole
-`make signoff` from a clean checkout is expected to take about 5 hours 35
+`make signoff` from a clean checkout is expected to take about 5 hours 45
 minutes now: about 4 hours 40 minutes to the end of detailed routing (run
 13's stages and a clean clone's placement), 25 minutes for the ECO and the
-final stage, and the sign-off command's half hour, now that the project's
-checks run four at a time beside it (`make own-checks`, not yet timed in
-a whole run; one after the other they took an hour in run 14). That run
-is what release 1.0 waits for.
+final stage, and about 40 minutes for the hand-off views, the sign-off command's half
+hour and the read-back, now that the project's checks run four at a time
+beside it (`make own-checks` took 15.8 minutes alone on run 14's layout,
+where one after the other they had taken an hour; it has not been timed
+inside a whole run). That run is what release 1.0 waits for.
 
 Placement's repair step now applies the don't-use list, which it had not
 read before (it took HB4xp67 hold buffers in run 10). Two of the 30 drawn
