@@ -106,8 +106,9 @@ a report, a review or a failing test. The outline is fixed with it: die
 
 The testbench (twelve runs), coverage, mutants and the four-state check pass
 in CI, which took 34.4 and 35.0 minutes on clean checkouts in an earlier
-session and 43 minutes on a clone of c0636ea while run 13 shared the
-machine. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
+session, 43 minutes on a clone of c0636ea while run 13 shared the
+machine, and 31.5 minutes on a clone of b0b6580 while run 14's sign-off
+and checks shared it (global placement 21.5 minutes of it, on 11 cores). Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
 uninterrupted, in a fresh clone whose `build/` folder began empty, in
 5 hours 11 minutes (`runs/run-10-release.rst`).
 
@@ -150,6 +151,25 @@ hour and the read-back, now that the project's checks run four at a time
 beside it (`make own-checks` took 15.8 minutes alone on run 14's layout,
 where one after the other they had taken an hour; it has not been timed
 inside a whole run). That run is what release 1.0 waits for.
+
+Weaknesses that are known and not fixed:
+
+- The flow's port budgets take their reference pin when the SDC is first
+  read at the clock tree stage, before the balancing, and keep it for
+  every later stage; the sign-off command chooses its own on the final
+  layout (run 13's record).
+- The ECO's routing stops on an antenna violation or on a pin without an
+  access point among the nets it routes, rather than repairing them. It
+  has met neither.
+- The ECO routes its new nets next to held clock trunk nets at the
+  default spacing, since the trunks' double-spacing rule does not reach
+  the router through special wires; the sign-off command holds nets with
+  a non-default rule to the LEF's spacing only, so this is not judged.
+- `check-hold-nets` compares the segments and vias of every tenth net and
+  of every clock net; the patches that the router adds are compared only
+  through the sign-off run's DRC and LVS.
+- CI takes about half an hour against the 20-minute aim, most of it in
+  global placement, whose timing repair runs on one thread.
 
 Placement's repair step now applies the don't-use list, which it had not
 read before (it took HB4xp67 hold buffers in run 10). Two of the 30 drawn
