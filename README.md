@@ -161,10 +161,11 @@ Weaknesses that are known and not fixed:
 - The ECO's routing stops on an antenna violation or on a pin without an
   access point among the nets it routes, rather than repairing them. It
   has met neither.
-- The ECO routes its new nets next to held clock trunk nets at the
-  default spacing, since the trunks' double-spacing rule does not reach
-  the router through special wires; the sign-off command holds nets with
-  a non-default rule to the LEF's spacing only, so this is not judged.
+- The held clock trunk nets reach the ECO's router as special wires, and
+  whether it keeps their double-spacing rule against the new nets was not
+  checked; the sign-off command holds nets with a non-default rule to the
+  LEF's spacing only, so a new net at the default spacing beside a trunk
+  would pass unseen.
 - `check-hold-nets` compares the segments and vias of every tenth net and
   of every clock net; the patches that the router adds are compared only
   through the sign-off run's DRC and LVS.
