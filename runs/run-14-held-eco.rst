@@ -86,6 +86,12 @@ On run 13's routed database the ECO gave::
     eco extracted, SS: setup 18.4 ps (0 endpoints under 0), hold 9.0 ps (0 under 0)
     eco extracted, FF: setup 309.7 ps (0 endpoints under 0), hold 0.5 ps (0 under 0)
 
+The held clock trunk nets reach the router as special wires, and whether
+it keeps their double-spacing rule against the new nets was not checked;
+the nearest wire of the six new nets lies 0.61 um from a wire of a net
+with the rule (M2, where double spacing is 0.036 um), measured on the
+final database.
+
 The router read 79 plain nets (the six to route and 73 nets of a single
 pin, such as unused APB data inputs and leaf clock nets left without
 loads), ended its three passes with 2, 1 and 0
