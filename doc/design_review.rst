@@ -356,5 +356,8 @@ are named by their plusargs.
        net to route without a wire, or on an antenna violation.
      - run 14 on run 13's routed database: 6 nets routed with 77,416
        held, 0 violations, every held wire back with its length, ECO
-       stage about 15 minutes; the sign-off run's routing and LVS checks
-       (see the run record of run 14)
+       stage about 15 minutes; its sign-off run passed routing (0 shorts,
+       0 rule violations) and LVS (0 shorts, 0 opens); ``make
+       check-hold-nets`` on its final database found every compared
+       segment and via among the held shapes, and ``make test-hold-nets``
+       saw both bad DEFs fail

@@ -181,6 +181,15 @@ Beside the sign-off command they should bring the last part to about 40
 minutes and the whole run to about 5 h 45 min; that has not been timed in
 a whole run.
 
+The ECO at a later commit
+-------------------------
+
+``flow/hold_nets.tcl`` changed after run 14's ECO (38d5136: a net without
+routing in the DEF is no longer held with no shapes). ``make eco`` at
+6798122 on the same routed database wrote a ``5_route.odb`` with the same
+SHA-1 as run 14's (``e738f4ea``), and the same placed database before the
+routing (``b7ac0128``).
+
 What follows
 ------------
 
