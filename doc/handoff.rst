@@ -17,8 +17,9 @@ signed off and the figures that integration needs.
    ``make signoff SIGNOFF_ARGS=--record``, all in the checkout's build
    folder. Its sign-off run ended in SIGNOFF PASS. It is not a run from a
    clean checkout, so release 1.0 is not declared; the release run will
-   replace the commit and the run, and a clean clone has reproduced run
-   13's placement byte for byte, so the figures are expected to stand.
+   replace the commit, the run and the figures. A clean clone came through
+   global routing with the same cells and places as run 13 but four nets
+   routed otherwise, so its figures may differ a little from these.
 
 Delivered views
 ---------------

@@ -21,6 +21,28 @@ in the clock tree stage at 13:36: with the ECO's routing as it then was
 (below), the whole run would have taken about seven hours, beyond the time
 left to record it.
 
+A second fresh clone, of 6798122, ran ``make grt`` from 15:38 to 16:57,
+beside the ECO and final stages of the checkout for its first 25 minutes.
+Its databases are not all byte for byte equal to run 13's, although every
+stage key is:
+
+- The floorplan databases are equal. From global placement on, 56 bytes of
+  each database differ (internal object references), while the DEF
+  written from it is the same as run 13's, placement for placement, for
+  ``3_3_place_gp.odb``, ``3_place.odb`` and ``4_cts.odb``. Global
+  placement's log is the same but for its run times.
+- After global routing, the DEF differs only in the order in which eight
+  repair buffers (``wire7534`` to ``wire7541``) are listed on the supply
+  nets, and the routing guides of four nets (``net7529`` to ``net7532``,
+  110 guide boxes) differ; the other 793,600 guide boxes are equal.
+
+The flow is therefore not exactly repeatable at a fixed thread count here:
+something in global placement's or global routing's repair depends on the
+order of work between threads. A release run from a clean checkout will
+start detailed routing from a nearly equal database, but its detailed
+routing, ECO and figures are not known in advance and may differ a little
+from run 13 and run 14's.
+
 The whole-block ECO route
 -------------------------
 
@@ -195,7 +217,8 @@ What follows
 
 - One whole ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout,
   for release 1.0. Up to detailed routing the flow is unchanged since
-  run 13, so it should reproduce run 13's routed block and this run's
-  ECO and sign-off.
+  run 13, and a clean clone came to global routing with the same cells and
+  places and all but four nets' guides equal (above), so a result close
+  to run 14's is likely but not certain.
 - Insertion at SS stays 61.5 ps over the specification's 400 ps (see the
   run record of run 13 for the next attempts).

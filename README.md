@@ -25,9 +25,11 @@ again, now with every net but the six new ones held in place, then fill,
 GDS and `make signoff SIGNOFF_ARGS=--record` in the checkout's build folder
 at commit b7daac2. It is not a run from a clean checkout, so release 1.0 is
 not declared: the whole `make signoff` from an empty build folder is still
-to be run. A clean clone of b63fc38 reproduced run 13's synthesis,
-floorplan and placement databases byte for byte before it was stopped, and
-the flow has not changed up to detailed routing since. Two targets of the
+to be run. The flow has not changed up to detailed routing since run 13. A
+clean clone reproduced run 13's databases byte for byte up to placement,
+and a second one came through global routing with the same cells and
+places but the guides of four nets changed, so the flow is not exactly
+repeatable and a release run's figures may differ a little from run 14's. Two targets of the
 project's own are not met (insertion and the placed-cell count), each in
 `signoff/pending` with its figure. Figures are run 14's, on extracted
 parasitics, unless the row says otherwise.
