@@ -33,8 +33,9 @@ stage key is:
   placement's log is the same but for its run times.
 - After global routing, the DEF differs only in the order in which eight
   repair buffers (``wire7534`` to ``wire7541``) are listed on the supply
-  nets, and the routing guides of four nets (``net7529`` to ``net7532``,
-  110 guide boxes) differ; the other 793,600 guide boxes are equal.
+  nets, and the routing guides of four nets (``net7529`` to ``net7532``)
+  differ, 55 guide boxes on each side; the other 793,600 guide boxes are
+  equal.
 
 The flow is therefore not exactly repeatable at a fixed thread count here:
 something in global placement's or global routing's repair depends on the
@@ -48,8 +49,8 @@ The whole-block ECO route
 
 The committed ECO of run 13 (b63fc38) routed the whole block after its
 three hold buffers, without the windows. On run 13's routed database it
-ran as follows (14 threads, on 8 cores for its first 30 minutes and on 15
-after that):
+ran as follows (14 threads, on 8 cores for about its first 25 minutes and
+on 15 after that):
 
 - Pin access over the whole block took 8 min 49 s.
 - The first pass of the router went over every part of the block again:
@@ -61,10 +62,11 @@ after that):
   and the first pass stood at 1,195 violations at 30% after 11 min 21 s,
   with a peak of 30.8 GB.
 
-At that rate the ECO alone would have taken longer than the detailed
-router's own first three passes, and it was stopped at 13:47. The router
-does not keep a routed block as it is: it rebuilds every region, and it
-reported violations far from the six changed nets.
+Its first pass went slower than the detailed router's own first pass in
+run 13 (30% after 11 min 21 s, against 5 min 25 s), with violations to
+clear after it, and it was stopped at 13:47. The router does not keep a
+routed block as it is: it works over every region again, and it reported
+violations far from the six changed nets.
 
 The ECO with every other net held
 ---------------------------------

@@ -107,8 +107,8 @@ a report, a review or a failing test. The outline is fixed with it: die
 414.45 x 82.89 um, core from (2.16, 2.16) to (412.29, 80.73) um.
 
 The testbench (twelve runs), coverage, mutants and the four-state check pass
-in CI, which took 34.4 and 35.0 minutes on clean checkouts in an earlier
-session, 43 minutes on a clone of c0636ea while run 13 shared the
+in CI, which took 34.4 and 35.0 minutes on clean checkouts of earlier
+commits, 43 minutes on a clone of c0636ea while run 13 shared the
 machine, and 31.5 minutes on a clone of b0b6580 while run 14's sign-off
 and checks shared it (global placement 21.5 minutes of it, on 11 cores). Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
 uninterrupted, in a fresh clone whose `build/` folder began empty, in
