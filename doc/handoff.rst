@@ -77,7 +77,8 @@ items for integration:
   underated requirement at its port. On run 14's layout the setup arcs
   moved by 1.4 to 35.7 ps at SS and 0.7 to 22.7 ps at FF, and the hold
   arcs by 4.7 to 26.5 ps and 2.7 to 15.8 ps. The setup arcs then agree
-  with the sign-off run within 6.7 ps at SS and 3.5 ps at FF. The
+  with the sign-off run within 9.1 ps at SS and 3.5 ps at FF (both at
+  ``m_axis_tready``). The
   clock-to-output arcs are left as written, since the chip derates them
   as it derates any cell delay, and lie 6.8 to 14.8 ps under the sign-off
   run's figures, on the pessimistic side.
@@ -96,10 +97,11 @@ SS with 598.7 ps of slack. Its worst path runs from bank 5 to bank 3
 is wire, a share of 5.1%. We take the share as the sum of the net delays
 along the whole path, from the launch clock pin to the capture D pin, over
 that path's delay. The path is 66.6 um long (driver to load, summed over
-its nets) and passes through the OA222x2 of the bank's D mux and the INVx1
-behind it, which ``scripts/report_exchange.tcl`` counts as one of the
-path's two repeater positions; it has no buffer added for its distance.
-The worst exchange is therefore set by cells and not by wire.
+its nets) and passes through two cells, the OA222x2 of the bank's D mux
+and the INVx1 behind it. ``scripts/report_exchange.tcl`` counts every
+buffer and inverter on the path as a repeater, so the INVx1 gives the
+count of 1; no buffer was added for the distance. The worst exchange is
+therefore set by cells and not by wire.
 
 The worst path of each direction between bank pairs differs, so each is
 given. Bank pairs lie west to east in the order (0, 1), (2, 3), (4, 5),
@@ -108,6 +110,8 @@ the block: their registers are centred between x = 187.6 and 246.6 um.
 
 =============  ======  ==========  ==========  =============  ===========  =========
 direction      banks   slack (ps)  delay (ps)  wire (ps)      length (um)  repeaters
+                                                                           (buffers,
+                                                                           inverters)
 =============  ======  ==========  ==========  =============  ===========  =========
 west           5 to 3  598.7       271.9       13.8 (5.1%)    66.6         1
 east           2 to 4  648.6       244.0       8.4 (3.5%)     32.8         1
