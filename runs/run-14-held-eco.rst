@@ -141,22 +141,22 @@ command (signoff 1.6d) ended in SIGNOFF PASS::
     PASS  drc          3 of 3 items passed
     PASS  routing      6 of 6 items passed
 
-=================================  ===============================================
-item                               run 14
-=================================  ===============================================
-setup, func, SS                    +18.4 ps (``u_cov.u_load.adding_trace`` to
-                                   ``u_cov.u_load.part[39]``)
-hold, func and shift, SS / TT / FF +9.0 / +5.4 / +0.5 ps
-clock slew at TT                   36.9 ps, 0 of 9,613 pins over 60 ps
-port-register skew, func, core_clk 19.0 / 12.4 / 14.7 ps at SS / TT / FF (mean
-                                   arrival 404.3 / 305.5 / 249.8 ps)
-routing                            0 opens, 0 shorts, 0 rule violations, wire
-                                   471.0 mm, 825,035 vias
-LVS                                0 shorts and 0 opens of 77,497 nets
-IR drop                            0.61% VDD (4.7 mV), 0.71% VSS (5.5 mV)
-power, sustained workload, FF      35.4 mW (17.3 mW in the four SRAMs)
-cells without buffers and ties     67,887
-=================================  ===============================================
+====================================  ===============================================
+item                                  run 14
+====================================  ===============================================
+setup, func, SS                       +18.4 ps (``u_cov.u_load.adding_trace`` to
+                                      ``u_cov.u_load.part[39]``)
+hold, func and shift, SS / TT / FF    +9.0 / +5.4 / +0.5 ps
+clock slew at TT                      36.9 ps, 0 of 9,613 pins over 60 ps
+port-register skew, func, core_clk    19.0 / 12.4 / 14.7 ps at SS / TT / FF (mean
+                                      arrival 404.3 / 305.5 / 249.8 ps)
+routing                               0 opens, 0 shorts, 0 rule violations, wire
+                                      471.0 mm, 825,035 vias
+LVS                                   0 shorts and 0 opens of 77,497 nets
+IR drop                               0.61% VDD (4.7 mV), 0.71% VSS (5.5 mV)
+power, sustained workload, FF         35.4 mW (17.3 mW in the four SRAMs)
+cells without buffers and ties        67,887
+====================================  ===============================================
 
 Against run 13 the routing and LVS failures are gone. The three hold
 buffers and nine SLVT cells are the same in both runs, but run 13's
