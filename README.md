@@ -109,8 +109,10 @@ a report, a review or a failing test. The outline is fixed with it: die
 The testbench (twelve runs), coverage, mutants and the four-state check pass
 in CI, which took 34.4 and 35.0 minutes on clean checkouts of earlier
 commits, 43 minutes on a clone of c0636ea while run 13 shared the
-machine, and 31.5 minutes on a clone of b0b6580 while run 14's sign-off
-and checks shared it (global placement 21.5 minutes of it, on 11 cores). Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
+machine, 31.5 minutes on a clone of b0b6580 while run 14's sign-off
+and checks shared it (global placement 21.5 minutes of it, on 11 cores),
+and 39.3 minutes on a clone of aa3faa8 with no other run on the machine
+(global placement 24.9 minutes). Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
 uninterrupted, in a fresh clone whose `build/` folder began empty, in
 5 hours 11 minutes (`runs/run-10-release.rst`).
 
@@ -172,7 +174,7 @@ Weaknesses that are known and not fixed:
 - `check-hold-nets` compares the segments and vias of every tenth net and
   of every clock net; the patches that the router adds are compared only
   through the sign-off run's DRC and LVS.
-- CI takes about half an hour against the 20-minute aim, most of it in
+- CI takes 30 to 40 minutes against the 20-minute aim, most of it in
   global placement, whose timing repair runs on one thread.
 
 Placement's repair step now applies the don't-use list, which it had not
