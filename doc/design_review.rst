@@ -296,7 +296,8 @@ are named by their plusargs.
        spread over 50.8 ps at SS on the fresh route (74 ps in run 11).
        Run 13 (double spacing, routed): core_clk skew 49.1 ps at SS and
        41.1 ps at FF in the layout report, and the sign-off run's clocks
-       check passed.
+       check passed. Run 15 (the release run, from a clean checkout):
+       the same skew, and the clocks check passed.
    * - F2
      - A leaf buffer of the tree reaches flops far from it. In run 10 one
        leaf of ``u_cov.u_vector_gate`` drove five flops 75 um away (clock
@@ -317,7 +318,9 @@ are named by their plusargs.
        split onto 25 buffers, worst register clock slew at TT 42.3 ps;
        run 13: 139 flops of 23 leaves onto 27 buffers, and the sign-off
        run's clock slew check passed (at most 42.2 ps at TT in a scratch
-       timing of the extracted layout, against 67.6 ps in run 10)
+       timing of the extracted layout, against 67.6 ps in run 10); run 15
+       (the release run): the same split and the clocks check passed
+       (36.9 ps at TT)
    * - F3
      - The flow's SDC gives the reset ports their shift-mode hold check at
        the mean clock arrival through a reference pin, and OpenSTA moves
@@ -335,7 +338,8 @@ are named by their plusargs.
        +19.3 ps on that path; run 13: the sign-off run's slack check passed
        in shift at SS, TT and FF (run 10: -45.9 ps at SS on the two reset
        synchronizers), and the flow's own timing of the final layout gave
-       the core reset +281.9 ps of setup
+       the core reset +281.9 ps of setup; run 15 (the release run): the
+       slack check passed in both modes at every corner
    * - F4
      - The timing ECO's routing changes wires that it should keep. Run 13's
        ECO showed the router only the nets in windows 5 um around its six
@@ -360,4 +364,7 @@ are named by their plusargs.
        0 rule violations) and LVS (0 shorts, 0 opens); ``make
        check-hold-nets`` on its final database found every compared
        segment and via among the held shapes, and ``make test-hold-nets``
-       saw both bad DEFs fail
+       saw both bad DEFs fail; run 15 (the release run, from a clean
+       checkout): the same 6 nets routed with 77,416 held and 0
+       violations, routed database equal to run 14's byte for byte,
+       routing and LVS passed, and both checks passed again

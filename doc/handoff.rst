@@ -11,15 +11,12 @@ signed off and the figures that integration needs.
 
 .. note::
 
-   Every view and figure in this note comes from run 14 (see its run
-   record): run 13's placed, clock-tree and routed block taken through the
-   timing ECO at commit b7daac2, then fill, GDS, the hand-off views and
-   ``make signoff SIGNOFF_ARGS=--record``, all in the checkout's build
-   folder. Its sign-off run ended in SIGNOFF PASS. It is not a run from a
-   clean checkout, so release 1.0 is not declared; the release run will
-   replace the commit, the run and the figures. A clean clone came through
-   global routing with the same cells and places as run 13 but four nets
-   routed otherwise, so its figures may differ a little from these.
+   Every view and figure in this note comes from run 15 (see its run
+   record), the release run of release 1.0: one ``make signoff
+   SIGNOFF_ARGS=--record`` in a fresh clone of commit 6ff42d8 whose build
+   folder began empty, from synthesis through the timing ECO, fill, GDS
+   and the hand-off views to the sign-off run and the project's checks.
+   Its sign-off run ended in SIGNOFF PASS.
 
 Delivered views
 ---------------
@@ -52,11 +49,13 @@ chip must time the block from its netlist, its SPEF and ``mvbf_shift.sdc``.
 Sign-off status
 ---------------
 
-Run 14's sign-off run ended in SIGNOFF PASS: all 28 applicable checks
-passed in both modes at SS, TT and FF (lock, design, size, structure,
+Run 15's sign-off run ended in SIGNOFF PASS: all 27 applicable checks
+passed in both modes at SS, TT and FF (design, size, structure,
 placement, grid, crossings, macros, equiv, bench, coverage, electrical,
 parasitics, corners, slack, lvs, power, exceptions, constrained, clocks,
-sdc, gatesim, ir, drc, rtl, routing, mutants and goals). Two targets of the
+sdc, gatesim, ir, drc, rtl, routing, mutants and goals). Its lock check
+had nothing to compare in the clone's folder and gave N/A; ``signoff
+lock`` on the same locked files in a checkout passed. Two targets of the
 project's own are not met and stay open:
 
 ==============================  ==========================  =================
@@ -68,13 +67,19 @@ placed cells                    77,057 in the final         about 50,000
                                 layout                      (requirement)
 ==============================  ==========================  =================
 
+The project's layout report fails on the insertion delay, so run 15's
+``make signoff`` ended with an error and the block is not signed off in
+the sense of the requirements (SIGNOFF PASS and every project script
+passing). Three different attempts have missed the 400 ps; release 1.0 is
+delivered from this layout with the miss listed.
+
 The read-back of the views (section Read-back of the views) adds these
 items for integration:
 
 - The timing models carry the 5% derates of the sign-off run in their
   setup and hold arcs. ``write_timing_model`` leaves the derates out, so
   the hand-off script moves each check arc by the derated minus the
-  underated requirement at its port. On run 14's layout the setup arcs
+  underated requirement at its port. On run 15's layout the setup arcs
   moved by 1.4 to 35.7 ps at SS and 0.7 to 22.7 ps at FF, and the hold
   arcs by 4.7 to 26.5 ps and 2.7 to 15.8 ps. The setup arcs then agree
   with the sign-off run within 9.1 ps at SS and 3.5 ps at FF (both at
@@ -122,7 +127,7 @@ The worst path within a pair stays in bank 0 (entry 7 to entry 5). Every
 one of the eight moves has a path, and no other pair of banks has a path
 to a D pin. These figures come from ``scripts/report_exchange.tcl`` on
 the final database with the hand-off SPEF and the func constraints at SS,
-in run 14's ``make signoff``. The layout report gives the same worst path
+in run 15's ``make signoff``. The layout report gives the same worst path
 and share.
 
 Outline and pins
@@ -164,7 +169,7 @@ chip's straps lie elsewhere, the feed points and the drop below no longer
 hold.
 
 The sustained workload of the testbench (1 GHz, func mode, FF) draws
-35.4 mW in run 14's sign-off run, with the static drop at those feed
+35.4 mW in run 15's sign-off run, with the static drop at those feed
 points:
 
 ==========================  =========
@@ -237,7 +242,7 @@ chain  ports                                     clock         flops   inverting
 
 The lengths and inversions are traced from the delivered netlist by
 ``make scan-shift``, which also shifted 1,605 cycles through all eight
-chains in run 14. The chain order that a test program needs is in that
+chains in run 15. The chain order that a test program needs is in that
 target's chain description (``build/scan-shift/netlist/chains.txt``), which
 is not yet copied among the views.
 
@@ -253,7 +258,7 @@ Read-back of the views
 ``scripts/handoff_readback.tcl`` reads every view back as integration does,
 each in an OpenROAD session of its own, and fails on any mismatch or on a
 view it cannot read. The GDS is read by ``scripts/handoff_gds.py`` in
-KLayout. On run 14's views it gave:
+KLayout. On run 15's views it gave:
 
 =====================  ===================================================  ======
 view                   what was checked                                     result

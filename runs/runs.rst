@@ -35,6 +35,8 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 13     global routing          +4.1        0        +7.8 (SS and FF)   0         n.r.    n.r.
 13     routed, after ECO       +18.3       0        +9.0 / +0.5        n.r.      0       10,825 um2
 14     routed, after ECO       +18.4       0        +9.0 / +0.5        n.r.      0       10,825 um2
+15     global routing          +4.1        0        +7.8 (SS and FF)   0         n.r.    n.r.
+15     routed, after ECO       +18.4       0        +9.0 / +0.5        n.r.      0       10,825 um2
 =====  ======================  ==========  =======  =================  ========  ======  ============
 
 Run 8's DRC count is the detailed router's after its first pass, when the
@@ -47,7 +49,9 @@ Run 13's sign-off run then found shorts that the ECO's own routing had
 left, which the router's count does not show. Run 14 is run 13's routed
 block through the ECO again, with the other nets held; its DRC count is
 the ECO router's over the six nets it routed, and its sign-off run
-passed.
+passed. Run 15 is the whole flow again from an empty build folder; its routing
+guides and its routed and final databases are equal to runs 13 and 14's,
+so its rows repeat theirs.
 
 n.r. is not run. Run 1 tried the scripts on the units of that afternoon and
 is described in its own record only.
@@ -67,11 +71,12 @@ run    cells synthesized  cells placed  SLVT   exchange slack   angle unit slack
 12     74,279             71,289        n.r.   n.r.             n.r.
 13     74,279             71,285        n.r.   n.r.             n.r.
 14     74,279             71,285        5.1%   +599 ps          n.r.
+15     74,279             71,285        5.1%   +599 ps          n.r.
 =====  =================  ============  =====  ===============  ==================
 
 The records are place-01 to place-06, run-07-first-layout,
 run-08-signoff, run-09-routed, run-10-release, run-11-clock-tree,
-run-12-wide-trunk, run-13-leaf-split and run-14-held-eco. The RTL changed between runs 2, 3 and 4, and again for run 7
+run-12-wide-trunk, run-13-leaf-split, run-14-held-eco and run-15-release. The RTL changed between runs 2, 3 and 4, and again for run 7
 (a registered reset copy in each unit), so their figures also follow the
 units' own changes. Runs 4 and 6 used the same RTL, and runs 7 to 10 the
 frozen RTL. At global routing the hold figure is the repair's own, against
@@ -83,4 +88,6 @@ hold repair. Run 12 took run 11's placement through a new clock tree
 and global routing, and was stopped in detailed routing. Run 13 ran from
 the floorplan in the checkout's build folder, and run 14 from run 13's
 routed database there. Run 14's synthesis and placement figures are run
-13's, which a clean clone reproduced byte for byte.
+13's, which a clean clone reproduced byte for byte. Run 15 is one whole
+``make signoff`` from a clean checkout of 6ff42d8, the release run of
+release 1.0.

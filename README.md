@@ -11,50 +11,63 @@ one 24-bit sample a depth on a 32-bit AXI4-Stream port. Registers are on a
 
 ![routed layout](runs/layout.png)
 
-Run 14's routed layout (414 x 83 um), cells only, with the registers of each
+Run 15's routed layout (414 x 83 um), cells only, with the registers of each
 unit highlighted: the four SRAMs at the south edge on the west with the ring
 and covariance unit around them, the column banks and lanes in the middle,
 and the weight unit on the east.
 
+## Release 1.0
+
+Release 1.0 is commit 6ff42d8. Run 15 is one `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a fresh clone of that commit
+whose `build/` folder began empty: synthesis to GDS, the timing ECO, the
+hand-off views, the whole sign-off run and the project's own checks in one
+call of make (`runs/run-15-release.rst`). Its sign-off run ended in
+SIGNOFF PASS, with all 27 applicable checks passed (the lock check had
+nothing to compare in the clone's folder; `signoff lock` passed in the
+checkout), and its figures are in `runs/signoff.csv`.
+
+The block is not signed off. The requirements sign a design off when such
+a run gives SIGNOFF PASS and the project's scripts pass, and one of them
+does not: the layout report fails on the `core_clk` insertion delay,
+461.5 ps at SS against the specification's 400 ps, which three different
+attempts have missed (the cause is in `signoff/pending` and run 13's
+record), and `make signoff` ends with an error for it. Release 1.0 goes
+out from this routed database, as the requirements allow for such a
+target. Every other project check passed in the same run. The placed-cell
+count stays over the requirement's estimate of about 50,000 (77,057),
+also in `signoff/pending`.
+
 ## Targets and results
 
-Run 14 is signed off: its sign-off run ended in SIGNOFF PASS, with all 28
-applicable checks passed. Run 14 is run 13's routed block (the same
-placement, clock tree and detailed routing) taken through the timing ECO
-again, now with every net but the six new ones held in place, then fill,
-GDS and `make signoff SIGNOFF_ARGS=--record` in the checkout's build folder
-at commit b7daac2. It is not a run from a clean checkout, so release 1.0 is
-not declared: the whole `make signoff` from an empty build folder is still
-to be run. The flow has not changed up to detailed routing since run 13. A
-clean clone reproduced run 13's databases byte for byte up to placement,
-and a second one came through global routing with the same cells and
-places but the guides of four nets changed, so the flow is not exactly
-repeatable and a release run's figures may differ a little from run 14's. Two targets of the
-project's own are not met (insertion and the placed-cell count), each in
-`signoff/pending` with its figure. Figures are run 14's, on extracted
-parasitics, unless the row says otherwise.
+Figures are run 15's at commit 6ff42d8, on extracted parasitics, unless
+the row says otherwise.
 
-| target | limit | measured | run |
+| target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | +18.4 ps (after the ECO's Vt swap of 9 cells; -37.8 ps before it in the flow's own timing) | `runs/run-14-held-eco.rst` |
-| hold in func and shift at SS, TT and FF | 0 | +9.0 ps at SS, +5.4 ps at TT, +0.5 ps at FF in both modes, after 3 ECO hold buffers (run 10: -45.9 ps in shift) | `runs/run-14-held-eco.rst` |
-| exchange, one cycle at SS | 1.0 ns | 271.9 ps, slack +598.7 ps, wire 5.1% of the path | `runs/run-14-held-eco.rst` |
-| cycles per sample, sustained run | at most 4,096 | 1,757 | bench `test=workload` |
-| placed cells | about 50,000 (requirement) | 77,057 standard cells in the final layout (layout report), 67,887 without buffers and ties (sign-off size check), not met | `runs/run-14-held-eco.rst` |
-| cells, the specification's corrected plan at LANES = 2 | about 74,300 synthesized, 71,300 placed | 74,279 synthesized, 71,285 placed | `runs/run-13-leaf-split.rst` |
-| SLVT share of cells | at most 35% | 5.1% | `runs/run-14-held-eco.rst` |
-| utilization | 46% at the floorplan | 47.9% routed | `runs/run-14-held-eco.rst` |
-| core_clk skew (project's target) | 60 ps | 49.1 ps at SS, 41.1 ps at FF, met (run 10: 108.2 ps at SS) | `runs/run-14-held-eco.rst` |
-| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 461.5 ps at SS, not met; 287.6 ps at FF (run 10: 648.0 ps and 385.7 ps) | `runs/run-14-held-eco.rst` |
-| clock slew at TT (sign-off) | 60 ps | 36.9 ps (run 10: 67.6 ps) | `runs/run-14-held-eco.rst` |
-| port-register skew in func (sign-off) | 50 ps | 19.0 ps at SS, 12.4 ps at TT, 14.7 ps at FF (run 10: 51.9 ps at SS) | `runs/run-14-held-eco.rst` |
-| detailed routing | no violation | 0 after seven passes in run 13 (3 h 12 min on 14 threads); 0 after the ECO's routing of its 6 nets in run 14 | `runs/run-13-leaf-split.rst`, `runs/run-14-held-eco.rst` |
-| DRC, routing rules and LVS | sign-off | pass (run 13: 8 LVS shorts and 61 routing violations from the ECO's windowed routing) | `runs/run-14-held-eco.rst` |
-| static IR drop per rail | at most 3% | 0.61% VDD, 0.71% VSS | `runs/run-14-held-eco.rst` |
-| power, sustained workload at FF | - | 35.4 mW | `runs/run-14-held-eco.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors proved equivalent | `make ci-function`, `make mutant-proofs` |
-| line and branch coverage | 90% | 100% of lines, 99.4% of branches | `make ci-function` |
-| gatesim, equiv, rtl, crossings, size, power, IR, electrical, DRC, LVS | sign-off | pass | `runs/run-14-held-eco.rst` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +18.4 ps (after the ECO's Vt swap of 9 cells; -37.8 ps before it in the flow's own timing) | run 15, 6ff42d8 |
+| hold in func and shift at SS, TT and FF | 0 | +9.0 ps at SS, +5.4 ps at TT, +0.5 ps at FF in both modes, after 3 ECO hold buffers (run 10: -45.9 ps in shift) | run 15, 6ff42d8 |
+| exchange, one cycle at SS | 1.0 ns | 271.9 ps, slack +598.7 ps, wire 5.1% of the path | run 15, 6ff42d8 |
+| cycles per sample, sustained run | at most 4,096 | 1,757 (bench `test=workload`) | run 15, 6ff42d8 |
+| placed cells | about 50,000 (requirement) | 77,057 standard cells in the final layout (layout report), 67,887 without buffers and ties (sign-off size check), not met | run 15, 6ff42d8 |
+| cells, the specification's corrected plan at LANES = 2 | about 74,300 synthesized, 71,300 placed | 74,279 synthesized, 71,285 placed | run 15, 6ff42d8 |
+| SLVT share of cells | at most 35% | 5.1% | run 15, 6ff42d8 |
+| utilization | 46% at the floorplan | 47.9% routed | run 15, 6ff42d8 |
+| core_clk skew (project's target) | 60 ps | 49.1 ps at SS, 41.1 ps at FF, met (run 10: 108.2 ps at SS) | run 15, 6ff42d8 |
+| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 461.5 ps at SS, not met; 287.6 ps at FF (run 10: 648.0 ps and 385.7 ps) | run 15, 6ff42d8 |
+| clock slew at TT (sign-off) | 60 ps | 36.9 ps (run 10: 67.6 ps) | run 15, 6ff42d8 |
+| port-register skew in func (sign-off) | 50 ps | 19.0 ps at SS, 12.4 ps at TT, 14.7 ps at FF (run 10: 51.9 ps at SS) | run 15, 6ff42d8 |
+| detailed routing | no violation | 0 after seven passes (2 h 54 min on 14 threads); 0 after the ECO's routing of its 6 nets | run 15, 6ff42d8 |
+| DRC, routing rules and LVS | sign-off | pass (run 13: 8 LVS shorts and 61 routing violations from the ECO's windowed routing) | run 15, 6ff42d8 |
+| static IR drop per rail | at most 3% | 0.61% VDD, 0.71% VSS | run 15, 6ff42d8 |
+| power, sustained workload at FF | - | 35.4 mW | run 15, 6ff42d8 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors proved equivalent (`make mutant-proofs`) | run 15, 6ff42d8 |
+| line and branch coverage | 90% | 100% of lines, 99.4% of branches | run 15, 6ff42d8 |
+| gatesim, equiv, rtl, crossings, size, power, IR, electrical, DRC, LVS | sign-off | pass | run 15, 6ff42d8 |
+
+The record of each run is in `runs/` (`runs/runs.rst` lists them); run
+15's is `runs/run-15-release.rst`, and runs 10 to 14 give the attempts and
+fixes that led to it.
 
 ## Layout of the repository
 
@@ -144,17 +157,21 @@ first pass. `make check-hold-nets` compares the held shapes with the
 database's own wires, and `make test-hold-nets` runs the bad DEFs that it
 must fail.
 
+Run 15, the release run, is one `make signoff` from a clean checkout of
+6ff42d8, whose flow up to detailed routing is run 13's and whose ECO is
+run 14's. It took 5 hours 4 minutes in all (`runs/run-15-release.rst`):
+30 minutes to the end of placement, 13 for the clock tree, 27 for global
+routing, 2 h 54 min for detailed routing, 12 for the ECO and 10 for the
+final stage, then 38 for the sign-off run (30 minutes) with the hand-off
+views and the project's checks beside it and the read-back after it. Its
+routed and final databases are equal, byte for byte, to run 14's, and so
+are its sign-off figures. The sign-off command's lock check had nothing to
+compare in the clone's folder (N/A); `signoff lock` in the checkout at the
+same locked files passed.
+
 Insertion is still 461.5 ps at SS against the specification's 400 ps,
 after three attempts, and the placed-cell count is over the requirement's
-estimate; both are listed with their figures in `signoff/pending`. A whole
-`make signoff` from a clean checkout is expected to take about 5 hours 45
-minutes now: about 4 hours 40 minutes to the end of detailed routing (run
-13's stages and a clean clone's placement), 25 minutes for the ECO and the
-final stage, and about 40 minutes for the hand-off views, the sign-off command's half
-hour and the read-back, now that the project's checks run four at a time
-beside it (`make own-checks` took 15.8 minutes alone on run 14's layout,
-where one after the other they had taken an hour; it has not been timed
-inside a whole run). That run is what release 1.0 waits for.
+estimate; both are listed with their figures in `signoff/pending`.
 
 Weaknesses that are known and not fixed:
 
