@@ -186,7 +186,8 @@ Weaknesses that are known and not fixed:
   whether it keeps their double-spacing rule against the new nets was not
   checked; the sign-off command holds nets with a non-default rule to the
   LEF's spacing only, so a new net at the default spacing beside a trunk
-  would pass unseen. In run 14 the nearest new wire lay 0.61 um from a
+  would pass unseen. In run 14 (and run 15, whose final database is the
+  same) the nearest new wire lay 0.61 um from a
   wire of a net with the rule, on M2, whose double spacing is 0.036 um.
 - `check-hold-nets` compares the segments and vias of every tenth net and
   of every clock net; the patches that the router adds are compared only
