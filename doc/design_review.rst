@@ -8,8 +8,9 @@ they could show. A second review of the same kind found four more cases (S1 to
 S4). The overlapped step schedule of the eigen engine (A1) and the reset
 distribution (A2) changed the plan after these reviews and were worked
 through in the same way. The changed clock plan, with its 400 ps insertion
-target and the balancing of the gate groups, got the same review (C1 onward).
-Rows F1 onward were found by runs of the flow, not by a review.
+target and the balancing of the gate groups, got the same review (C1 onward),
+and so did the split of large clock gates with the tree of BUFx16f (G1
+onward). Rows F1 onward were found by runs of the flow, not by a review.
 Each row gives the failing case, its severity, the fix that the plan or
 the specification now carries, and the test or run that covers it. Bench runs
 are named by their plusargs.
@@ -277,6 +278,60 @@ are named by their plusargs.
        placement). The BUFx8 is not taken up.
      - setup and hold of the sign-off command on the SRAM pins at SS and
        FF, on the next routed run
+   * - G1
+     - The builder takes its root buffer as its sink buffer too, so the
+       leaves and the trees behind the gates are BUFx16f as well (2.44 fF of
+       input capacitance against 1.25 fF for BUFx12, and 1.37 times the
+       area), while the first text of the Clock tree section kept them at
+       BUFx4 to BUFx12. The clock power and the IR drop grow with it.
+     - low
+     - The specification (Clock tree) states the tree as built. A leaf
+       buffer of BUFx12 (``-sink_clustering_buffer``) has not been tried.
+     - run 17's clock tree log (CTS-0051, sink buffer BUFx16f)
+   * - G2
+     - Scan chains are stitched at global placement by gate group, and the
+       split then cuts those groups: 632 shift paths in run 17 run between
+       two copies of one gate, and 151 of them took hold buffers, against
+       none of the 7,864 paths within one copy. The clock tree stage found
+       1,223 hold endpoints, against 794 in run 15.
+     - medium
+     - Open. Splitting the gates ahead of the scan stitching would let each
+       copy make a chain group of its own.
+     - run 17's clock tree database; 4,887 hold buffers in the block after
+       global routing, against 2,998 in run 15
+   * - G3
+     - The span rule splits small gates further than the depth needs:
+       ``u_eig.u_pivot.u_angle.g_gate[7]`` (55 flops) became seven parts of
+       13, 28, 7, 3, 2, 1 and 1 flops. The builder builds no tree on a net of
+       one flop (CTS-0041), so such a copy drives its flop directly, arrives
+       early and is padded.
+     - medium
+     - Open. A part of 16 flops or fewer need not be split for its span,
+       since the leaf split takes far flops.
+     - run 17's clock tree log
+   * - G4
+     - A gate with no flop among its loads gives the bisection an empty
+       list, and the stage stops with a Tcl error.
+     - low
+     - ``flow/gate_split.tcl`` skips such a gate.
+     - not tested: no gate of this netlist lacks flops
+   * - G5
+     - The copies are placed at their parts' centroids before the tree is
+       built and legalized only after it, so the builder plans for places
+       that move: one copy ended 17.3 um from its centroid.
+     - low
+     - Open.
+     - run 17's clock tree database
+   * - G6
+     - The padding does not settle: passes 4 to 8 of run 17 each added and
+       removed 3 to 10 buffers, so the pass limit ends it, and a group
+       without padding that drifts above the fixed target gets no answer
+       (a copy of ``u_eig.u_pivot.u_pivot_gate`` at 425.3 ps against the
+       412.8 ps target).
+     - medium
+     - Open. The target could follow such a group upward only, and the
+       loop could stop when a pass undoes the one before.
+     - run 17's clock tree log: groups from 396.7 to 432.6 ps
    * - F1
      - The balance of the gate groups does not survive a fresh global route.
        Run 11 balanced them to within 24 ps at SS on the clock tree stage's

@@ -504,9 +504,25 @@ a small tree behind each gate. Its latency balancing between gates and
 registers is off: on run 10 it put chains of up to five buffers ahead of the
 gates, and before the project's own balancing the groups arrived between 466 and
 659 ps at SS.
-The tree is of LVT buffers (BUFx4, BUFx8 and BUFx12), routed on M4 to M7 and
-estimated as M6 wire, since run 10's extracted arrivals came out about 6%
-faster than its M5 estimate.
+The builder's buffers are LVT BUFx16f, up to 100 um apart, at every level
+and behind the gates as well, because run 15's builder put BUFx8 wire
+buffers every 35 to 46 um along its branches, at about 40 ps a stage. The
+tree is routed on M4 to M7 and estimated as M6 wire, since run 10's
+extracted arrivals came out about 6% faster than its M5 estimate.
+
+Large gates are split before the tree is built (``flow/gate_split.tcl``).
+On run 15's final layout the clock took 73 to 97 ps from a gate's clock
+input to its flops for gates of up to about 60 flops (a root buffer and one
+leaf level), but 119 to 169 ps behind the gates of 128 to 720 flops, and
+those gates set the latest group that all others were padded to. A gate's
+flops are therefore cut in two at the median of the longer side of their
+box, again and again, until every part holds at most 64 flops within a box
+of at most 60 um (half perimeter). The part nearest to the gate keeps it,
+and every other part gets a copy of the gate at its centroid, with the same
+enable, test enable and clock input. Each copy gates a subset of the gate's
+flops with the gate's own enable, so every flop's clock is the same
+function as before. On run 16's placement the split makes 96 copies of 28
+gates, 331 gate cells in all, with 1 to 64 flops each.
 
 The depth of the tree behind a gate sets its group's latency. On run 10's
 placement the builder's tree reached the gates within 31 ps of each other
@@ -516,10 +532,16 @@ took 77 ps for 20 flops and up to 143 ps for several hundred.
 latest groups up the tree, joining the gate's clock input to the net above
 the buffer that drove it, as long as that brings the latest group down. It
 then pads every early group with BUFx2 buffers ahead of its gate, or ahead
-of the leaf buffer of free registers, up to the latest group that has no
-padding. A group that overshoots loses its last buffer again. A leaf buffer
-of free registers that also drives gates first gets a buffer of its own for
-its registers, so that the padding does not reach the gates.
+of the leaf buffer of free registers, up to the latest group as its first
+padding pass finds it, in up to eight passes. A group that overshoots loses
+its last buffer again. A leaf buffer of free registers that also drives
+gates first gets a buffer of its own for its registers, so that the padding
+does not reach the gates. The target stays fixed through the passes.
+Taken afresh in each pass from the latest group without padding, it moved
+from 412.8 to 436.2 ps and back to 383.8 ps on run 16's first tree,
+because an incremental route can move a single group by tens of ps, and
+the groups were left spread over 61 ps. With the fixed target the same
+tree ended 396.7 to 432.6 ps (run 17).
 
 Both steps measure the groups on a global route of the whole block, which
 is routed again incrementally after every change. A first version measured
@@ -588,6 +610,13 @@ on M4 to M7 that is slower than the ideal line. Across the boundary 10% of
 400 ps is 40 ps of derate, which comes on top of a port register's own
 offset from the mean arrival, so the chip's budgets for the block's ports
 must leave room for both.
+
+The derivation above predates the gate split. With no gate driving more than
+64 flops, the deepest group needs about 105 ps behind its gate rather than
+143, so the estimate for ``u_cov.u_matrix_gate``'s registers drops to about
+313 - 143 + 105 = 275 ps. The builder's stages of 100 um are shorter than
+the 133 um of the fastest line, and 100 um is the only distance that was
+tried. The target stays at 400 ps.
 
 The SRAM clock pins are taken off ``core_clk`` before the tree is built,
 because the builder would give macros a tree of their own and clock them

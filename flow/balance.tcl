@@ -238,25 +238,36 @@ proc remove_delay {block key buffer} {
     odb::dbNet_destroy $net
 }
 
-# Early groups are padded up to the latest group without padding. Padded
-# groups never set the target, because a buffer can overshoot by half a
-# step and a target that followed them would ratchet up pass by pass. A
-# group that overshoots by more than the tolerance loses its last buffer.
-# Padding buffers are legalized and routed before each pass measures, since
-# a chain that detailed placement spreads over several rows is slower than
-# placed.
+# Early groups are padded up to the latest group as the first pass finds
+# it, and that target stays. A target taken afresh each pass from the latest
+# unpadded group ratcheted up and down on run 16's first tree (412.8 to
+# 436.2 and back to 383.8 ps), since incremental routes move single groups
+# by tens of ps, and it left them spread over 61 ps. A group that
+# overshoots by more than the tolerance loses its last buffer. Padding
+# buffers are legalized and routed before each pass measures, since a chain
+# that detailed placement spreads over several rows is slower than placed.
 set serial 0
 set total 0
-for {set pass 1} {$pass <= 6} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
     estimate_parasitics -global_routing
     set means [groups $clock_name]
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    set target $earliest
+    if {$pass == 1} {
+        set target $latest
+    }
+    set unpadded_latest 0
+    set unpadded_key ""
     dict for {key mean} $means {
         if {[string match clkleaf_* $key] || [padding $block $key] ne ""} continue
-        if {$mean > $target} { set target $mean }
+        if {$mean > $unpadded_latest} { set unpadded_latest $mean; set unpadded_key $key }
     }
+    set bins {}
+    dict for {key mean} $means {
+        dict incr bins [expr {int(($mean - $target) * 1e12 / 10) * 10}]
+    }
+    utl::report [format "balance: latest unpadded %.1f ps at %s; groups by 10 ps from the target: %s" \
+        [expr {$unpadded_latest * 1e12}] $unpadded_key [lsort -integer -stride 2 -index 0 $bins]]
     utl::report [format "balance: pass %d, %d groups from %.1f to %.1f ps, target %.1f ps" \
         $pass [dict size $means] [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$target * 1e12}]]
     set added 0

@@ -76,13 +76,17 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # An LVT tree of strong buffers, routed on M4 to M7. The builder takes the
 # clock gates and the free registers as sinks of one tree (no macro tree of
 # its own for the gates, and none of its delay buffers), in clusters of at
-# most 16 within 30 um, so that no leaf reaches flops far apart. The groups
-# are balanced afterwards (flow/balance.tcl).
+# most 16 within 30 um, so that no leaf reaches flops far apart. Large clock
+# gates are split by location first (flow/gate_split.tcl). The builder's
+# buffers are BUFx16f, up to 100 um apart, because run 15's tree of BUFx8
+# wire buffers every 35 to 46 um took about 40 ps a stage. The groups are
+# balanced afterwards (flow/balance.tcl).
 export PRE_CTS_TCL = $(MVBF_ROOT)/flow/pre_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
     -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-    -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+    -root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 100 \
+    -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export MVBF_CTS_HOLD_MARGIN = 0
 # The balancing routes the block globally, and the clock tree stage does not
