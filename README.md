@@ -124,8 +124,9 @@ in CI, which took 34.4 and 35.0 minutes on clean checkouts of earlier
 commits, 43 minutes on a clone of c0636ea while run 13 shared the
 machine, 31.5 minutes on a clone of b0b6580 while run 14's sign-off
 and checks shared it (global placement 21.5 minutes of it, on 11 cores),
-and 39.3 minutes on a clone of aa3faa8 with no other run on the machine
-(global placement 24.9 minutes). Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
+39.3 minutes on a clone of aa3faa8 with no other run on the machine
+(global placement 24.9 minutes), and 63.7 minutes on a clone of 2c659a1
+at the lowest priority beside run 17's detailed routing on 14 threads. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
 uninterrupted, in a fresh clone whose `build/` folder began empty, in
 5 hours 11 minutes (`runs/run-10-release.rst`).
 
@@ -173,6 +174,19 @@ Insertion is still 461.5 ps at SS against the specification's 400 ps,
 after three attempts, and the placed-cell count is over the requirement's
 estimate; both are listed with their figures in `signoff/pending`.
 
+The flow after release 1.0 (commit 2c659a1) makes a fourth attempt, so it
+no longer builds release 1.0's clock tree. It splits the clock gates of
+more than 64 flops or 60 um by location into copies with the same enable,
+builds the tree of BUFx16f up to 100 um apart, and pads the groups to a
+fixed target (specification, Clock tree). On run 15's placement the
+balanced groups came to 396.7 to 432.6 ps at SS on global routes, against
+480.7 to 506.2 ps for release 1.0's tree, and global routing ended without
+overflow at setup +11.2 ps and hold +0.5 ps over SS and FF, but with 4,887
+hold buffers against 2,998 (run 17, `runs/run-17-fixed-target.rst`).
+Run 17's detailed routing was stopped in its ninth pass with 11 violations
+left (release 1.0's router had none after seven), so this tree has no
+extracted insertion figure yet and has not been signed off.
+
 Weaknesses that are known and not fixed:
 
 - The flow's port budgets take their reference pin when the SDC is first
@@ -194,6 +208,11 @@ Weaknesses that are known and not fixed:
   through the sign-off run's DRC and LVS.
 - CI takes 30 to 40 minutes against the 20-minute aim, most of it in
   global placement, whose timing repair runs on one thread.
+- The clock tree of the fourth attempt has four open rows in the design
+  review (G2, G3, G5 and G6): the gate split cuts scan chain groups, which
+  costs hold buffers on shift paths, it splits some small gates down to
+  single flops, its copies are placed before they are legalized, and the
+  padding passes end at their limit rather than settling.
 
 Placement's repair step now applies the don't-use list, which it had not
 read before (it took HB4xp67 hold buffers in run 10). Two of the 30 drawn
