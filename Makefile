@@ -37,9 +37,9 @@ comma := ,
 stage_key = $(shell cd $(ROOT) && sh scripts/stage_key.sh '$(1)' '$(2)' $(3))
 SYNTH_KEY := $(call stage_key,$(NUM_CORES) $(DONT_USE),design$(comma)synthesis,$(RTL))
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),floorplan,flow/set_rc.tcl flow/mvbf_flow.sdc flow/mvbf_func.sdc flow/floorplan.tcl flow/zones.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl)
-GPLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY) $(GPLACE_CORES),placement,flow/scan_stitch.tcl flow/supplies.tcl)
+GPLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY) $(GPLACE_CORES),placement,flow/gate_split.tcl flow/scan_stitch.tcl flow/supplies.tcl)
 PLACE_KEY := $(call stage_key,$(GPLACE_KEY),placement,flow/place_repair.tcl)
-CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/pre_cts.tcl flow/gate_split.tcl flow/post_cts.tcl flow/balance.tcl flow/leaf_split.tcl flow/pre_grt.tcl flow/stage_slack.tcl)
+CTS_KEY := $(call stage_key,$(PLACE_KEY),clock tree,flow/pre_cts.tcl flow/post_cts.tcl flow/balance.tcl flow/leaf_split.tcl flow/pre_grt.tcl flow/stage_slack.tcl)
 GRT_KEY := $(call stage_key,$(CTS_KEY),routing,flow/pre_grt.tcl flow/post_grt.tcl)
 ROUTE_KEY := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),routing,)
 # Hold target of the ECO over SS and FF, and the setup slack that its

@@ -295,10 +295,16 @@ are named by their plusargs.
        none of the 7,864 paths within one copy. The clock tree stage found
        1,223 hold endpoints, against 794 in run 15.
      - medium
-     - Open. Splitting the gates ahead of the scan stitching would let each
-       copy make a chain group of its own.
-     - run 17's clock tree database; 4,887 hold buffers in the block after
-       global routing, against 2,998 in run 15
+     - The gates are split at the end of global placement, ahead of the
+       scan stitching, so each copy's flops make a chain group of their own
+       (specification, Clock tree). 93 shift paths still join two copies of
+       one gate, where two such groups follow each other in a half band.
+     - run 19: 93 shift paths between copies (618 with the split after the
+       stitching, counted the same way on run 15's placement); 1,172 hold
+       endpoints at the clock tree stage and 4,334 hold buffers in the
+       block after global routing (run 17: 1,223 and 4,887). Most of the
+       extra hold buffers against run 15's 2,998 therefore come from
+       elsewhere, not yet traced.
    * - G3
      - The span rule splits small gates further than the depth needs:
        ``u_eig.u_pivot.u_angle.g_gate[7]`` (55 flops) became seven parts of
@@ -306,9 +312,9 @@ are named by their plusargs.
        one flop (CTS-0041), so such a copy drives its flop directly, arrives
        early and is padded.
      - medium
-     - Open. A part of 16 flops or fewer need not be split for its span,
-       since the leaf split takes far flops.
-     - run 17's clock tree log
+     - A part of 16 flops or fewer is no longer split for its span.
+     - run 19: ``g_gate[7]`` in 3 parts; the 87 copies gate 8 to 64 flops
+       each
    * - G4
      - A gate with no flop among its loads gives the bisection an empty
        list, and the stage stops with a Tcl error.
@@ -320,8 +326,10 @@ are named by their plusargs.
        built and legalized only after it, so the builder plans for places
        that move: one copy ended 17.3 um from its centroid.
      - low
-     - Open.
-     - run 17's clock tree database
+     - The copies are made at global placement, so the placement stage's
+       detailed placement legalizes them before the tree is built.
+     - run 19's placement log (no error from detailed placement; the
+       copies' distance from their centroids was not measured)
    * - G6
      - The padding does not settle: passes 4 to 8 of run 17 each added and
        removed 3 to 10 buffers, so the pass limit ends it, and a group
@@ -329,9 +337,14 @@ are named by their plusargs.
        (a copy of ``u_eig.u_pivot.u_pivot_gate`` at 425.3 ps against the
        412.8 ps target).
      - medium
-     - Open. The target could follow such a group upward only, and the
-       loop could stop when a pass undoes the one before.
-     - run 17's clock tree log: groups from 396.7 to 432.6 ps
+     - The padding stops when every change that a pass would make undoes
+       one of the pass before. The target stays fixed: raising it to a late
+       group without padding would add insertion to all the others, and
+       the spread is within the 60 ps skew target. Such a group is still
+       left above the target.
+     - run 19: stopped after six passes with the groups at 397.5 to 434.2
+       ps on global routes (run 17: 396.7 to 432.6 ps at the limit of
+       eight)
    * - F1
      - The balance of the gate groups does not survive a fresh global route.
        Run 11 balanced them to within 24 ps at SS on the clock tree stage's

@@ -510,19 +510,27 @@ buffers every 35 to 46 um along its branches, at about 40 ps a stage. The
 tree is routed on M4 to M7 and estimated as M6 wire, since run 10's
 extracted arrivals came out about 6% faster than its M5 estimate.
 
-Large gates are split before the tree is built (``flow/gate_split.tcl``).
+Large gates are split at the end of global placement, ahead of the scan
+stitching (``flow/gate_split.tcl``, from ``flow/scan_stitch.tcl``).
 On run 15's final layout the clock took 73 to 97 ps from a gate's clock
 input to its flops for gates of up to about 60 flops (a root buffer and one
 leaf level), but 119 to 169 ps behind the gates of 128 to 720 flops, and
 those gates set the latest group that all others were padded to. A gate's
 flops are therefore cut in two at the median of the longer side of their
 box, again and again, until every part holds at most 64 flops within a box
-of at most 60 um (half perimeter). The part nearest to the gate keeps it,
+of at most 60 um (half perimeter); a part of 16 flops or fewer is not split
+for its span, since the builder builds no tree on a net of one flop and the
+leaf split below takes far flops. The part nearest to the gate keeps it,
 and every other part gets a copy of the gate at its centroid, with the same
 enable, test enable and clock input. Each copy gates a subset of the gate's
 flops with the gate's own enable, so every flop's clock is the same
-function as before. On run 16's placement the split makes 96 copies of 28
-gates, 331 gate cells in all, with 1 to 64 flops each.
+function as before. The scan chains are then stitched with each copy's
+flops as a group of their own, and the placement stage's detailed
+placement legalizes the copies before the tree is built. At the end of run 19's
+global placement the split makes 87 copies of 28 gates, 327 gate cells in
+all; the copies gate 8 to 64 flops each (run 19). Split at the clock tree
+stage instead, after the stitching, the same rules leave 618 shift paths
+between two copies of one gate, where split ahead of it they leave 93.
 
 The depth of the tree behind a gate sets its group's latency. On run 10's
 placement the builder's tree reached the gates within 31 ps of each other
@@ -541,7 +549,12 @@ Taken afresh in each pass from the latest group without padding, it moved
 from 412.8 to 436.2 ps and back to 383.8 ps on run 16's first tree,
 because an incremental route can move a single group by tens of ps, and
 the groups were left spread over 61 ps. With the fixed target the same
-tree ended 396.7 to 432.6 ps (run 17).
+tree ended 396.7 to 432.6 ps (run 17), but its last passes only added and
+removed a few buffers on the same groups until the pass limit. The padding
+therefore stops once every change that a pass would make undoes one of the
+pass before (run 19: after six passes, 397.5 to 434.2 ps). A group without
+padding that drifts above the target keeps its arrival, since raising the
+target to it would add insertion to every other group.
 
 Both steps measure the groups on a global route of the whole block, which
 is routed again incrementally after every change. A first version measured

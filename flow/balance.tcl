@@ -246,8 +246,14 @@ proc remove_delay {block key buffer} {
 # overshoots by more than the tolerance loses its last buffer. Padding
 # buffers are legalized and routed before each pass measures, since a chain
 # that detailed placement spreads over several rows is slower than placed.
+# On run 17's tree passes 4 to 8 each added and removed 3 to 10 buffers on
+# the same groups, so a pass whose every change would undo one of the pass
+# before stops the loop instead. An unpadded group above the target keeps
+# its arrival: raising the target to it would add insertion to every other
+# group, and the spread that it leaves is reported below.
 set serial 0
 set total 0
+set last_changes {}
 for {set pass 1} {$pass <= 8} {incr pass} {
     estimate_parasitics -global_routing
     set means [groups $clock_name]
@@ -264,12 +270,29 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     }
     set bins {}
     dict for {key mean} $means {
-        dict incr bins [expr {int(($mean - $target) * 1e12 / 10) * 10}]
+        dict incr bins [expr {int(floor(($mean - $target) * 1e12 / 10)) * 10}]
     }
     utl::report [format "balance: latest unpadded %.1f ps at %s; groups by 10 ps from the target: %s" \
         [expr {$unpadded_latest * 1e12}] $unpadded_key [lsort -integer -stride 2 -index 0 $bins]]
     utl::report [format "balance: pass %d, %d groups from %.1f to %.1f ps, target %.1f ps" \
         $pass [dict size $means] [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$target * 1e12}]]
+    # the changes that this pass would make, +key or -key
+    set changes {}
+    dict for {key mean} $means {
+        set short [expr {$target - $mean}]
+        if {$short < -$tolerance && [padding $block $key] ne ""} { lappend changes "-$key" }
+        if {$short > $tolerance} { lappend changes "+$key" }
+    }
+    set undoing [llength $changes]
+    foreach change $changes {
+        set inverse [expr {[string index $change 0] eq "+" ? "-" : "+"}][string range $change 1 end]
+        if {$inverse ni $last_changes} { set undoing 0; break }
+    }
+    if {$undoing} {
+        utl::report "balance: pass $pass would only undo changes of pass [expr {$pass - 1}] on $undoing groups; stopped"
+        break
+    }
+    set last_changes $changes
     set added 0
     set removed 0
     global_route -start_incremental

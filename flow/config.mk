@@ -77,7 +77,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # clock gates and the free registers as sinks of one tree (no macro tree of
 # its own for the gates, and none of its delay buffers), in clusters of at
 # most 16 within 30 um, so that no leaf reaches flops far apart. Large clock
-# gates are split by location first (flow/gate_split.tcl). The builder's
+# gates are split by location at the end of global placement, ahead of the
+# scan stitching (flow/gate_split.tcl from flow/scan_stitch.tcl). The builder's
 # buffers are BUFx16f, up to 100 um apart, because run 15's tree of BUFx8
 # wire buffers every 35 to 46 um took about 40 ps a stage. The groups are
 # balanced afterwards (flow/balance.tcl).

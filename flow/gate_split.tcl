@@ -3,17 +3,24 @@
 # A deep tree behind a large gate sets the latest group, which every other
 # group is then padded to. Every part of a gate's flops but the one nearest
 # to it gets a copy of the gate (same cell, clock, enable and test enable).
+# This runs at the end of global placement, ahead of the scan stitching, so
+# that each copy's flops form a chain group of their own, and the placement
+# stage's legalization places the copies before the tree is built. A part of
+# 16 flops or fewer is not split for its span: the builder builds no tree on
+# a net of one flop (CTS-0041), and the leaf split takes far flops.
 set gate_split_max_flops 64
+set gate_split_min_flops 16
 set gate_split_max_span [ord::microns_to_dbu 60]
 
-proc split_parts {loads max_flops max_span} {
+proc split_parts {loads max_flops min_flops max_span} {
     set xs [lmap load $loads {lindex $load 0}]
     set ys [lmap load $loads {lindex $load 1}]
     set xs_sorted [lsort -integer $xs]
     set ys_sorted [lsort -integer $ys]
     set width [expr {[lindex $xs_sorted end] - [lindex $xs_sorted 0]}]
     set height [expr {[lindex $ys_sorted end] - [lindex $ys_sorted 0]}]
-    if {[llength $loads] <= $max_flops && $width + $height <= $max_span} {
+    if {[llength $loads] <= $max_flops && \
+            ($width + $height <= $max_span || [llength $loads] <= $min_flops)} {
         return [list $loads]
     }
     if {[llength $loads] < 2} {
@@ -23,8 +30,8 @@ proc split_parts {loads max_flops max_span} {
     set sorted [lsort -integer -index $axis $loads]
     set half [expr {[llength $sorted] / 2}]
     return [concat \
-        [split_parts [lrange $sorted 0 [expr {$half - 1}]] $max_flops $max_span] \
-        [split_parts [lrange $sorted $half end] $max_flops $max_span]]
+        [split_parts [lrange $sorted 0 [expr {$half - 1}]] $max_flops $min_flops $max_span] \
+        [split_parts [lrange $sorted $half end] $max_flops $min_flops $max_span]]
 }
 
 proc centroid {part} {
@@ -54,7 +61,7 @@ foreach gate [$block getInsts] {
         lappend loads [list $x $y $term]
     }
     if {![llength $loads]} continue
-    set parts [split_parts $loads $gate_split_max_flops $gate_split_max_span]
+    set parts [split_parts $loads $gate_split_max_flops $gate_split_min_flops $gate_split_max_span]
     if {[llength $parts] < 2} continue
     incr split_gates
     set inputs {}

@@ -22,9 +22,6 @@ foreach entry $::mvbf_sram_clocks {
     utl::report "pre_cts: [lindex $entry 0] clk taken off [lindex $entry 1]"
 }
 
-# Large clock gates split by location, so that no gate's own tree is deep
-source $::env(MVBF_ROOT)/flow/gate_split.tcl
-
 # Clock wire estimate
 
 # Run 10's extracted clock arrivals came out about 6% faster than its M5

@@ -12,6 +12,10 @@
 # gate share their clock path down to the gate's own small tree, so a shift
 # path between them needs no hold buffer. Stitched by location alone, the
 # first tree needed 3,334 shift paths with hold buffers, about 9,000 in all.
+# Large clock gates are split by location first (flow/gate_split.tcl), so
+# that the chain groups below are those of the copies.
+source $::env(MVBF_ROOT)/flow/gate_split.tcl
+
 set block [ord::get_db_block]
 set core_chains 7
 set column_width [ord::microns_to_dbu 3.0]

@@ -60,9 +60,6 @@ clock tree stage (design review row G2).
 Detailed routing
 ----------------
 
-The router started at 03:10 on 14 threads. Its first pass left 25,492
-violations in 38.6 minutes (run 15: 25,293 in 36.8 minutes).
-
 The router started at 03:10 on 14 threads, beside a CI run at the lowest
 priority for its first hour.
 

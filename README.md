@@ -187,6 +187,17 @@ Run 17's detailed routing was stopped in its ninth pass with 11 violations
 left (release 1.0's router had none after seven), so this tree has no
 extracted insertion figure yet and has not been signed off.
 
+The flow now splits the gates at the end of global placement, ahead of the
+scan stitching, so that each copy's flops make a scan chain group of their
+own and the copies are legalized before the tree is built; it leaves parts
+of 16 flops or fewer unsplit, and stops the padding once a pass would only
+undo the one before (design review rows G2, G3, G5 and G6). Run 19 took
+this flow from global placement to global routing: 93 shift paths between
+copies of one gate against 632, the groups at 397.5 to 434.2 ps at SS on
+global routes, and global routing without overflow at setup +2.2 ps and
+hold +7.6 ps, with 4,334 hold buffers
+(`runs/run-19-split-at-placement.rst`). It has not been routed.
+
 Weaknesses that are known and not fixed:
 
 - The flow's port budgets take their reference pin when the SDC is first
@@ -208,11 +219,11 @@ Weaknesses that are known and not fixed:
   through the sign-off run's DRC and LVS.
 - CI takes 30 to 40 minutes against the 20-minute aim, most of it in
   global placement, whose timing repair runs on one thread.
-- The clock tree of the fourth attempt has four open rows in the design
-  review (G2, G3, G5 and G6): the gate split cuts scan chain groups, which
-  costs hold buffers on shift paths, it splits some small gates down to
-  single flops, its copies are placed before they are legalized, and the
-  padding passes end at their limit rather than settling.
+- The clock tree of the fourth attempt needs more hold buffers than
+  release 1.0's (4,334 against 2,998 after global routing in run 19), and
+  where most of them come from has not been traced; 93 shift paths still
+  join two copies of one gate. A late group without padding is left above
+  the padding target (design review rows G2 and G6).
 
 Placement's repair step now applies the don't-use list, which it had not
 read before (it took HB4xp67 hold buffers in run 10). Two of the 30 drawn
