@@ -629,7 +629,9 @@ The derivation above predates the gate split. With no gate driving more than
 143, so the estimate for ``u_cov.u_matrix_gate``'s registers drops to about
 313 - 143 + 105 = 275 ps. The builder's stages of 100 um are shorter than
 the 133 um of the fastest line, and 100 um is the only distance that was
-tried. The target stays at 400 ps.
+tried. The target stays at 400 ps. Routed and extracted, the tree of the
+split gates came to 375.5 ps at SS and 254.5 ps at FF, with the registers
+spread over 50.4 ps at SS (run 18, layout report on the ECO's database).
 
 The SRAM clock pins are taken off ``core_clk`` before the tree is built,
 because the builder would give macros a tree of their own and clock them

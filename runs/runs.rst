@@ -42,6 +42,8 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 17     clock tree              +18.7       0        0.0 (SS and FF)    n.r.      n.r.    n.r.
 17     global routing          +11.2       0        +0.5 (SS and FF)   0         n.r.    n.r.
 17     detailed routing        stopped     n.r.     n.r.               n.r.      11      n.r.
+18     routed, after ECO       +1.6        0        +9.4 / -7.4        n.r.      0       n.r.
+18     ECO, 10 ps hold target  +1.6        0        +11.7 / +10.0      n.r.      25      n.r.
 19     clock tree              +30.1       0        0.0 (SS and FF)    n.r.      n.r.    n.r.
 19     global routing          +2.2        0        +7.6 (SS and FF)   0         n.r.    n.r.
 =====  ======================  ==========  =======  =================  ========  ======  ============
@@ -81,13 +83,15 @@ run    cells synthesized  cells placed  SLVT   exchange slack   angle unit slack
 15     74,279             71,285        5.1%   +599 ps          n.r.
 16     74,279             71,285        n.r.   n.r.             n.r.
 17     74,279             71,285        n.r.   n.r.             n.r.
+18     74,279             71,285        5.0%   +623 ps          n.r.
 19     74,279             71,390        n.r.   n.r.             n.r.
 =====  =================  ============  =====  ===============  ==================
 
 The records are place-01 to place-06, run-07-first-layout,
 run-08-signoff, run-09-routed, run-10-release, run-11-clock-tree,
 run-12-wide-trunk, run-13-leaf-split, run-14-held-eco, run-15-release,
-run-16-gate-split, run-17-fixed-target and run-19-split-at-placement. The RTL changed between runs 2, 3 and 4, and again for run 7
+run-16-gate-split, run-17-fixed-target, run-18-split-routed and
+run-19-split-at-placement. The RTL changed between runs 2, 3 and 4, and again for run 7
 (a registered reset copy in each unit), so their figures also follow the
 units' own changes. Runs 4 and 6 used the same RTL, and runs 7 to 10 the
 frozen RTL. At global routing the hold figure is the repair's own, against
@@ -103,5 +107,10 @@ routed database there. Run 14's synthesis and placement figures are run
 ``make signoff`` from a clean checkout of 6ff42d8, the release run of
 release 1.0. Runs 16 and 17 took run 15's placement, in the checkout's build
 folder and in a working copy of commit 2c659a1, through the clock tree of
-the split gates. Run 19 ran from global placement to global routing in a
+the split gates. Run 18 took run 17's global routing through detailed
+routing and the ECO in the same working copy. Its first row is the ECO's
+extracted timing after its routing, which misses hold at FF on one shift
+path; its second is the repeat of the ECO with a hold target of 10 ps,
+whose hold figures are the repair's estimate and whose router left 25
+violations. Run 19 ran from global placement to global routing in a
 working copy of the commit that splits the gates at global placement.

@@ -54,7 +54,7 @@ the row says otherwise.
 | SLVT share of cells | at most 35% | 5.1% | run 15, 6ff42d8 |
 | utilization | 46% at the floorplan | 47.9% routed | run 15, 6ff42d8 |
 | core_clk skew (project's target) | 60 ps | 49.1 ps at SS, 41.1 ps at FF, met (run 10: 108.2 ps at SS) | run 15, 6ff42d8 |
-| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 461.5 ps at SS, not met; 287.6 ps at FF (run 10: 648.0 ps and 385.7 ps) | run 15, 6ff42d8 |
+| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 461.5 ps at SS, not met; 287.6 ps at FF (run 10: 648.0 ps and 385.7 ps). The fourth attempt's tree: 375.5 ps at SS and 254.5 ps at FF on run 18's ECO database, not signed off | run 15, 6ff42d8; run 18, 2c659a1 in a working copy |
 | clock slew at TT (sign-off) | 60 ps | 36.9 ps (run 10: 67.6 ps) | run 15, 6ff42d8 |
 | port-register skew in func (sign-off) | 50 ps | 19.0 ps at SS, 12.4 ps at TT, 14.7 ps at FF (run 10: 51.9 ps at SS) | run 15, 6ff42d8 |
 | detailed routing | no violation | 0 after seven passes (2 h 54 min on 14 threads); 0 after the ECO's routing of its 6 nets | run 15, 6ff42d8 |
@@ -183,9 +183,17 @@ balanced groups came to 396.7 to 432.6 ps at SS on global routes, against
 480.7 to 506.2 ps for release 1.0's tree, and global routing ended without
 overflow at setup +11.2 ps and hold +0.5 ps over SS and FF, but with 4,887
 hold buffers against 2,998 (run 17, `runs/run-17-fixed-target.rst`).
-Run 17's detailed routing was stopped in its ninth pass with 11 violations
-left (release 1.0's router had none after seven), so this tree has no
-extracted insertion figure yet and has not been signed off.
+Run 18 routed that tree to the end in the same working copy: the router
+cleared its last 11 violations in its ninth pass (3 h 29 min on 14
+threads). On the ECO's final database the layout report passed, with
+`core_clk` insertion at 375.5 ps at SS and 254.5 ps at FF against the
+specification's 400 ps, and skew at 50.4 ps and 47.3 ps against 60 ps
+(`runs/run-18-split-routed.rst`). That layout is not signed off: after
+the ECO's own routing one shift path missed hold at FF by 7.4 ps in the
+ECO's extraction, and a repeat of the ECO with a 10 ps hold target added
+468 cells whose routing left 25 violations, so the sign-off run did not
+run.
+Run 18 is not a run from a clean checkout either.
 
 The flow now splits the gates at the end of global placement, ahead of the
 scan stitching, so that each copy's flops make a scan chain group of their
@@ -219,6 +227,12 @@ Weaknesses that are known and not fixed:
   through the sign-off run's DRC and LVS.
 - CI takes 30 to 40 minutes against the 20-minute aim, most of it in
   global placement, whose timing repair runs on one thread.
+- The ECO repairs hold on an estimate of its new wires and does not
+  repair again after routing them. In run 18 a shift path without any
+  ECO cell moved from +0.1 to -7.4 ps at FF between the ECO's estimate
+  and the extraction after its routing, which was not traced, and a hold
+  target of 10 ps gave 468 new cells that its router, with every other
+  net held, could not route clean.
 - The clock tree of the fourth attempt needs more hold buffers than
   release 1.0's (4,334 against 2,998 after global routing in run 19), and
   where most of them come from has not been traced; 93 shift paths still
