@@ -61,13 +61,20 @@ at SS and hold at -6.8 ps on 25 endpoints at FF. It swapped 16 cells to
 SLVT (setup +1.6 ps) and added 27 hold buffers (hold +0.1 ps at FF on the
 estimate), and its router routed the 54 new nets with no violation. The
 extraction after that routing put one shift path at -7.4 ps at FF:
-``u_eig.u_pivot.pivot[6]$_DFF_P_/SI``, which the estimate had at +0.1 ps.
-That path has no cell of the ECO: its SI pin is driven by a hold buffer
-of global routing (``hold12503``, BUFx2) from
-``u_wgt.quotient_store[1][20]``, 33 um away. Why its hold slack moved by
-7.5 ps between the ECO's estimate and the extraction after the ECO's
-routing was not traced; the ECO's router released every held net with
-its wire length unchanged.
+``u_eig.u_pivot.pivot[6]$_DFF_P_/SI``, which the estimate had at +0.1 ps
+or better.
+The ECO's own hold buffer on that path did not help. Timed at FF with the
+flow's constraints in scratch sessions, before the ECO the path ran from
+``u_wgt.quotient_store[1][20]``'s QN straight to ``pivot[6]``'s SI, 68 um
+away, at -6.8 ps (arrival 248.3 ps, QN 48.2 ps into 11.1 fF, slew 70.7 ps
+at SI, hold time 0.9 ps). The ECO put a BUFx2 (``hold12503``) at x = 290
+um, between the two. Routed and extracted, the flop then drove 4.7 fF
+(QN 37.1 ps), the buffer added 22.7 ps, and the sharper slew at SI
+(18.3 ps) raised the hold time to 4.9 ps: arrival 251.8 ps against a
+required 259.2 ps, -7.4 ps. The repair's estimate of the buffer's new
+wires had put the path at +0.1 ps or better; on a long wire, a buffer in the middle
+takes load off the launching flop and sharpens the slew at the pin, and
+together these ate the buffer's own delay.
 
 The run was stopped in its final stage, since the sign-off run would have
 failed on that path, and started again from the ECO with a hold target of
@@ -115,7 +122,8 @@ port-register skew, DRC, LVS and the rest) are not known.
 What follows
 ------------
 
-- An ECO that times the layout again after routing its own cells and
-  repairs what the routing moved, or finds why an untouched path moved.
+- An ECO whose hold buffers go beside the capturing pin rather than along
+  a long wire, and that times the layout again after routing its own
+  cells and repairs what the routing moved.
 - One ``make signoff`` from a clean checkout of the flow that splits the
   gates at global placement (run 19), for a release.

@@ -228,11 +228,12 @@ Weaknesses that are known and not fixed:
 - CI takes 30 to 40 minutes against the 20-minute aim, most of it in
   global placement, whose timing repair runs on one thread.
 - The ECO repairs hold on an estimate of its new wires and does not
-  repair again after routing them. In run 18 a shift path without any
-  ECO cell moved from +0.1 to -7.4 ps at FF between the ECO's estimate
-  and the extraction after its routing, which was not traced, and a hold
-  target of 10 ps gave 468 new cells that its router, with every other
-  net held, could not route clean.
+  repair again after routing them. In run 18 its buffer in the middle of
+  a 68 um shift path took load off the launching flop and sharpened the
+  slew at the scan input, so the path went from -6.8 ps to -7.4 ps at FF
+  once routed, where the estimate had given +0.1 ps or better. A hold target of
+  10 ps gave 468 new cells that its router, with every other net held,
+  could not route clean.
 - The clock tree of the fourth attempt needs more hold buffers than
   release 1.0's (4,334 against 2,998 after global routing in run 19), and
   where most of them come from has not been traced; 93 shift paths still
