@@ -88,6 +88,13 @@ end-of-line keep-outs and 4 spacing violations, between new nets and
 held ones), so the ECO stage failed. The flow keeps the hold target of
 0 ps.
 
+A third ECO, at a hold target of 0 ps, tried the ECO's own delay buffers
+at the pin of every short endpoint in place of ``repair_timing -hold``
+(a change to ``flow/eco.tcl`` in the working copy, not kept). One BUFx2
+at each of the 25 endpoints left 3 of them short at FF on the estimate
+(-3.6 ps), and the ECO's router left 2 shorts on M2 between two of the
+new nets and held ones, so that ECO stage failed too.
+
 Layout report
 -------------
 

@@ -233,7 +233,8 @@ Weaknesses that are known and not fixed:
   slew at the scan input, so the path went from -6.8 ps to -7.4 ps at FF
   once routed, where the estimate had given +0.1 ps or better. A hold target of
   10 ps gave 468 new cells that its router, with every other net held,
-  could not route clean.
+  could not route clean, and a trial with one delay buffer at each short
+  pin instead left 3 endpoints short and 2 shorts in its routing.
 - The clock tree of the fourth attempt needs more hold buffers than
   release 1.0's (4,334 against 2,998 after global routing in run 19), and
   where most of them come from has not been traced; 93 shift paths still
