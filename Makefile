@@ -46,7 +46,9 @@ ROUTE_KEY := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),routing,)
 # buffers must leave, both in ps
 ECO_HOLD_MARGIN ?= 0
 ECO_SETUP_MARGIN ?= 5
-ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN),routing,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/hold_nets.tcl)
+# ECO rounds, each repair routed and extracted before the next
+ECO_ROUNDS ?= 3
+ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS),routing,flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/hold_nets.tcl)
 FINAL_KEY := $(call stage_key,$(ECO_KEY),finishing,)
 
 # A stage clears its own stamp and those of every stage after it.
@@ -110,37 +112,20 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Timing ECO on the routed database (flow/eco.tcl), from the router's own
-# result, which is kept as 5_route_drt.odb, with its parasitics extracted in
-# a session of their own (flow/eco_extract.tcl). Without a violation it
-# passes the database on unchanged, and after a Vt swap alone it needs no
-# routing. New cells are routed in a session of their own
-# (flow/eco_route.tcl), with every other net held as it is. The result is
-# extracted and timed again, also in a session of its own.
+# Timing ECO on the routed database, in rounds (flow/eco_rounds.sh): each
+# extracts and times the database before it in a session of its own
+# (flow/eco_extract.tcl), repairs it (flow/eco.tcl; a Vt swap alone needs no
+# routing) and routes the new and changed nets in a session of their own,
+# with every other net held as it is (flow/eco_route.tcl). The first starts
+# from the router's own result, kept as 5_route_drt.odb.
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(call restart,8)
 	test -f $(RESULTS)/5_route_drt.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
-	ODB_IN=$(RESULTS)/5_route_drt.odb SPEF_OUT=$(RESULTS)/5_route_eco.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco_extract.tcl > $(REPORTS)/eco_extract.log 2>&1
-	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco_nets.tcl $(RESULTS)/5_route_eco_placed.odb
-	ODB_IN=$(RESULTS)/5_route_drt.odb ODB_OUT=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/5_route_eco.spef \
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) THREADS=$(ROUTE_CORES) ECO_ROUNDS=$(ECO_ROUNDS) \
 	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    MVBF_FLOW_SDC=$(ROOT)/flow/mvbf_flow.sdc MVBF_FUNC_SDC=$(ROOT)/flow/mvbf_func.sdc \
 	    DONT_USE_CELLS="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ECO_PLACED_ODB=$(RESULTS)/5_route_eco_placed.odb ECO_ROUTE_NETS=$(RESULTS)/5_route_eco_nets.tcl \
-	    openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco.tcl > $(REPORTS)/eco.log 2>&1; \
-	    status=$$?; grep '^eco' $(REPORTS)/eco.log; exit $$status
-	if [ -f $(RESULTS)/5_route_eco_nets.tcl ]; then \
-	    ECO_PLACED_ODB=$(RESULTS)/5_route_eco_placed.odb ECO_ROUTE_NETS=$(RESULTS)/5_route_eco_nets.tcl \
-	    ODB_OUT=$(RESULTS)/5_route.odb ECO_DRC_REPORT=$(REPORTS)/5_route_eco_drc.rpt \
-	    openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco_route.tcl > $(REPORTS)/eco_route.log 2>&1; \
-	    status=$$?; grep '^eco_route\|^hold_nets' $(REPORTS)/eco_route.log; exit $$status; \
-	fi
-	ODB_IN=$(RESULTS)/5_route.odb SPEF_OUT=$(RESULTS)/5_route_eco_final.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	    MVBF_FLOW_SDC=$(ROOT)/flow/mvbf_flow.sdc MVBF_FUNC_SDC=$(ROOT)/flow/mvbf_func.sdc \
-	    openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco_extract.tcl > $(REPORTS)/eco_final.log 2>&1; \
-	    status=$$?; grep '^eco' $(REPORTS)/eco_final.log; exit $$status
+	    sh flow/eco_rounds.sh
 	touch $@
 
 # metal fill, final report with extraction, netlist and GDS

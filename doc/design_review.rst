@@ -303,8 +303,7 @@ are named by their plusargs.
        stitching, counted the same way on run 15's placement); 1,172 hold
        endpoints at the clock tree stage and 4,334 hold buffers in the
        block after global routing (run 17: 1,223 and 4,887). Most of the
-       extra hold buffers against run 15's 2,998 therefore come from
-       elsewhere, not yet traced.
+       extra hold buffers against run 15's 2,998 come from elsewhere (G7).
    * - G3
      - The span rule splits small gates further than the depth needs:
        ``u_eig.u_pivot.u_angle.g_gate[7]`` (55 flops) became seven parts of
@@ -345,6 +344,32 @@ are named by their plusargs.
      - run 19: stopped after six passes with the groups at 397.5 to 434.2
        ps on global routes (run 17: 396.7 to 432.6 ps at the limit of
        eight)
+   * - G7
+     - The split tree needs more hold buffers than release 1.0's: 4,334
+       in run 19 against 2,998 in run 15, 1,306 of the 1,336 more added at
+       global routing. Copies of one gate share less of the tree, so less
+       pessimism is removed on the paths between them (about 15 ps against
+       33 ps at FF) and their skew rises (21 ps at FF against about 1 ps
+       within one copy). Counted by the worst hold path through each
+       buffer, run 19 against run 15: paths between two copies of one
+       gate 351 against 58, between gates where either side is split 625
+       against 391, into the ring SRAMs (written from registers behind a
+       split gate) 575 against 223, between unsplit gates 670 against
+       462, and from input ports 1,662 against 1,505. The input ports'
+       share moved to global routing (526 against 18), because the port
+       budgets' reference pin, taken before the padding, now arrives
+       11.6 ps before the registers' mean at FF where run 15's arrived
+       13.9 ps after it.
+     - medium
+     - None yet. The buffers cost area and leakage (about 6% of the
+       cells) but no timing. Taking the reference pin from the padded
+       tree, which the README lists as a weakness, should remove most of
+       the 508 more that global routing adds on input ports; not tried.
+     - scratch sessions on run 19's and run 15's databases at placement,
+       clock tree and global routing, with the flow's constraints and
+       global-route parasitics (not committed); the stage logs give the
+       counts (run 19: 42, 1,798 and 2,494 added; run 15: 42, 1,768 and
+       1,188)
    * - F1
      - The balance of the gate groups does not survive a fresh global route.
        Run 11 balanced them to within 24 ps at SS on the clock tree stage's
@@ -436,3 +461,51 @@ are named by their plusargs.
        checkout): the same 6 nets routed with 77,416 held and 0
        violations, routed database equal to run 14's byte for byte,
        routing and LVS passed, and both checks passed again
+   * - F5
+     - The ECO repairs hold on an estimate of its new wires and stops
+       there. In run 18 its buffer in the middle of a 68 um shift path took
+       load off the launching flop and sharpened the slew at the scan
+       input, and the path went from -6.8 ps to -7.4 ps at FF once routed,
+       where the estimate had given +0.1 ps.
+     - high
+     - The ECO repairs in rounds (``flow/eco_rounds.sh``): each round
+       starts from the extraction of the routing before, and the rounds
+       end at the first extraction with nothing to repair, after at most
+       three repairs.
+     - run 20 on run 18's routed database: round 1 added 27 buffers,
+       round 2 found the one path at -7.4 ps and added one buffer, round 3
+       found setup +1.6 ps at SS and hold +0.1 ps at FF, nothing to
+       repair; its sign-off run passed the slack check in both modes at
+       every corner
+   * - F6
+     - A net can come out of the router over its slew limit that the
+       global route's estimate, with the 20% slew margin, kept under it,
+       and no stage after the router looked at slew. Run 18's router left
+       a 73 um scan hop from an SDFHx1 at 322.7 ps at SS against 320 ps.
+     - high
+     - The ECO counts pins over their slew or capacitance limit on the
+       extracted wires as a violation, and gives each such net a BUFx4
+       beside its driver for its loads more than 10 um away.
+       repair_design, tried first, found the pin and changed nothing.
+     - run 20's sign-off run (electrical failed on that pin); a scratch
+       session of the ECO up to that step: one buffer, 24.9 ps at the pin
+       on the estimate; run 21 is its first whole run
+   * - F7
+     - The ECO's router holds special wires to its spacing rules but not
+       to the corner spacing rule. In run 20 a net of a new hold buffer
+       came within the M3 corner spacing of a held net, which the
+       sign-off run's routing check found and the router's count of 0 did
+       not.
+     - high
+     - After each routing attempt the router's own checker goes over a
+       window 1 um around every routed net's guides, with all nets plain
+       again, in a session of its own (``flow/eco_check.tcl``). A held
+       net that shares a marker with a routed net becomes a plain net,
+       with its wire, in another attempt, up to three, each in a new
+       session.
+     - run 20's first-round routing: the checker found that pair and no
+       other (2 markers on 54 nets); in the router's own session it found
+       nothing, and a second routing in one session stopped with
+       ``DRT-0053``; the second attempt routed 55 nets, the checker then
+       found nothing, and the pair was gone (with the held net ripped up
+       instead, the checker found another one beside it)

@@ -2,7 +2,7 @@
 # openroad -threads N -exit flow/eco.tcl, with ODB_IN, ODB_OUT, SPEF, SLOW_LIBS,
 # FAST_LIBS, PLATFORM_DIR, MVBF_FLOW_SDC, MVBF_FUNC_SDC, DONT_USE_CELLS,
 # ECO_PLACED_ODB and ECO_ROUTE_NETS set, and optionally ECO_HOLD_MARGIN and
-# ECO_SETUP_MARGIN (ps) and ECO_DELAY_CELL. Without a change that needs
+# ECO_SETUP_MARGIN (ps), ECO_DELAY_CELL and ECO_SLEW_CELL. Without a change that needs
 # routing it writes ODB_OUT; with one it writes ECO_PLACED_ODB and the nets
 # to route into ECO_ROUTE_NETS, for flow/eco_route.tcl.
 
@@ -47,7 +47,10 @@ proc slacks {label} {
         lappend worst $setup $hold
     }
     lassign $worst slow_setup slow_hold fast_setup fast_hold
-    return [list [expr {min($slow_setup, $fast_setup)}] [expr {min($slow_hold, $fast_hold)}]]
+    set slew [sta::max_slew_violation_count]
+    set cap [sta::max_capacitance_violation_count]
+    utl::report "eco $label: $slew pins over their slew limit, $cap over their capacitance limit"
+    return [list [expr {min($slow_setup, $fast_setup)}] [expr {min($slow_hold, $fast_hold)}] [expr {$slew + $cap}]]
 }
 
 # A failed database is kept beside the output for a look, never as it.
@@ -100,6 +103,18 @@ proc swap_vt {} {
     return $swapped
 }
 
+# pins over a limit (-max_slew or -max_capacitance) at any corner
+proc limit_violators {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+
 # connections of a net, as a sorted list of instance and pin names
 proc net_pins {net} {
     set pins {}
@@ -118,9 +133,9 @@ set ::clock_tree_built 1
 source $::env(MVBF_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set hold_margin [setting ECO_HOLD_MARGIN 0]
-lassign [slacks "routed"] setup hold
+lassign [slacks "routed"] setup hold electrical
 
-if {$setup >= 0 && $hold >= $hold_margin} {
+if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
     utl::report "eco: no violation, the routed database goes on unchanged"
     write_db $::env(ODB_OUT)
     exit 0
@@ -128,10 +143,10 @@ if {$setup >= 0 && $hold >= $hold_margin} {
 
 if {$setup < 0} {
     utl::report "eco: [swap_vt] cells swapped to SLVT"
-    lassign [slacks "after the Vt swap"] setup hold
+    lassign [slacks "after the Vt swap"] setup hold electrical
 }
 
-if {$hold >= $hold_margin} {
+if {$hold >= $hold_margin && $electrical == 0} {
     write_db $::env(ODB_OUT)
     exit 0
 }
@@ -158,13 +173,62 @@ if {$fill_count} {
     utl::report "eco: $fill_count fill cells removed"
 }
 
+# slew and capacitance
+# The router's wires can take a net over a limit that the global route's
+# estimate kept it under: on run 18's routed database a 73 um scan hop from
+# an SDFHx1 reached 322.7 ps at SS against 320 ps, and repair_design left
+# it as it was. Each such net gets a buffer beside its driver for its loads
+# more than 10 um away (all of them if none is).
+global_route -start_incremental
+if {$electrical} {
+    set slew_cell [setting ECO_SLEW_CELL BUFx4_ASAP7_75t_L]
+    if {[[ord::get_db] findMaster $slew_cell] eq "NULL"} {
+        fail "no buffer $slew_cell in the database"
+    }
+    set nets [dict create]
+    foreach check {-max_slew -max_capacitance} {
+        foreach pin [limit_violators $check] {
+            set net [get_nets -of_objects [get_pins $pin]]
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    set far [expr {10 * [$block getDbUnitsPerMicron]}]
+    set index 0
+    dict for {name net} $nets {
+        set driver {}
+        set loads {}
+        foreach pin [get_pins -of_objects $net] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm in {"" NULL}} { fail "$name has a pin outside the database" }
+            lassign [[$iterm getInst] getLocation] x y
+            if {[get_property $pin direction] eq "output"} {
+                set driver [list $x $y]
+            } else {
+                lappend loads [list $pin $x $y]
+            }
+        }
+        if {$driver eq ""} { fail "$name, over a limit, has no driver among the cells" }
+        lassign $driver dx dy
+        set distant [lmap load $loads {
+            lassign $load pin x y
+            if {abs($x - $dx) + abs($y - $dy) > $far} { set pin } else continue
+        }]
+        if {![llength $distant]} { set distant [lmap load $loads { lindex $load 0 }] }
+        set unit [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $slew_cell -load_pins $distant \
+            -location [list [expr {double($dx) / $unit}] [expr {double($dy) / $unit}]] \
+            -buffer_name eco_slew_[incr index] -net_name eco_slew_net_$index
+    }
+    utl::report "eco: $index buffers for [dict size $nets] nets over a slew or capacitance limit"
+    lassign [slacks "after the slew buffers"] setup hold electrical
+}
+
 # hold repair
 # The setup margin keeps the buffers off paths that the new wires could
 # take below zero.
 set setup_margin [setting ECO_SETUP_MARGIN 5]
-global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-lassign [slacks "after hold repair"] setup hold
+lassign [slacks "after hold repair"] setup hold electrical
 
 # endpoints left by repair
 # repair_timing can leave a few endpoints short (RSZ-0064). Each gets BUFx2

@@ -46,6 +46,7 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 18     ECO, 10 ps hold target  +1.6        0        +11.7 / +10.0      n.r.      25      n.r.
 19     clock tree              +30.1       0        0.0 (SS and FF)    n.r.      n.r.    n.r.
 19     global routing          +2.2        0        +7.6 (SS and FF)   0         n.r.    n.r.
+20     routed, after ECO       +1.6        0        +9.4 / +0.1        n.r.      0       n.r.
 =====  ======================  ==========  =======  =================  ========  ======  ============
 
 Run 8's DRC count is the detailed router's after its first pass, when the
@@ -114,3 +115,6 @@ path; its second is the repeat of the ECO with a hold target of 10 ps,
 whose hold figures are the repair's estimate and whose router left 25
 violations. Run 19 ran from global placement to global routing in a
 working copy of the commit that splits the gates at global placement.
+Run 20 took run 18's routed database through the ECO in rounds, the final
+stage and a sign-off run in the same working copy; its row is the
+extraction after the last round, and its DRC count the ECO router's.

@@ -204,7 +204,18 @@ this flow from global placement to global routing: 93 shift paths between
 copies of one gate against 632, the groups at 397.5 to 434.2 ps at SS on
 global routes, and global routing without overflow at setup +2.2 ps and
 hold +7.6 ps, with 4,334 hold buffers
-(`runs/run-19-split-at-placement.rst`). It has not been routed.
+(`runs/run-19-split-at-placement.rst`).
+
+The ECO now repairs in rounds, each from the extraction of the routing
+before, and after each routing attempt the router's own checker goes over
+the routed nets, in a session of its own, for violations against held
+nets that the router does not see. It also buffers any net that the
+router's wires took over a slew or capacitance limit (design review rows
+F5 to F7). Run 20 took run 18's routed block through the rounds (hold
++0.1 ps at FF after the second) and through a sign-off run, which failed
+only on one slew pin that the router had left and one corner spacing pair
+of the ECO's own routing, the two misses that the checker and the slew
+buffers now answer (`runs/run-20-eco-rounds.rst`).
 
 Weaknesses that are known and not fixed:
 
@@ -227,19 +238,22 @@ Weaknesses that are known and not fixed:
   through the sign-off run's DRC and LVS.
 - CI takes 30 to 40 minutes against the 20-minute aim, most of it in
   global placement, whose timing repair runs on one thread.
-- The ECO repairs hold on an estimate of its new wires and does not
-  repair again after routing them. In run 18 its buffer in the middle of
-  a 68 um shift path took load off the launching flop and sharpened the
-  slew at the scan input, so the path went from -6.8 ps to -7.4 ps at FF
-  once routed, where the estimate had given +0.1 ps or better. A hold target of
-  10 ps gave 468 new cells that its router, with every other net held,
-  could not route clean, and a trial with one delay buffer at each short
-  pin instead left 3 endpoints short and 2 shorts in its routing.
+- The ECO's router does not hold special wires to the corner spacing
+  rule, so the held nets rest on the checker that follows each routing
+  attempt. It looks only 1 um around the guides of the nets that it
+  routed, and the stage fails after three attempts that each find a new
+  held net in a violation.
+- The ECO's hold target is 0 ps on the flow's extraction, which equalled
+  the sign-off run's figures in runs 14, 15 and 20; there is no margin
+  for a difference between the two.
 - The clock tree of the fourth attempt needs more hold buffers than
-  release 1.0's (4,334 against 2,998 after global routing in run 19), and
-  where most of them come from has not been traced; 93 shift paths still
-  join two copies of one gate. A late group without padding is left above
-  the padding target (design review rows G2 and G6).
+  release 1.0's (4,334 against 2,998 after global routing in run 19).
+  They sit on paths between copies of one gate, between split and other
+  gates, into the ring SRAMs and from the input ports, whose share grew
+  because the port budgets' reference pin arrives early on the padded
+  tree (design review row G7); 93 shift paths still join two copies of
+  one gate. A late group without padding is left above the padding
+  target (rows G2 and G6).
 
 Placement's repair step now applies the don't-use list, which it had not
 read before (it took HB4xp67 hold buffers in run 10). Two of the 30 drawn
