@@ -632,6 +632,9 @@ the 133 um of the fastest line, and 100 um is the only distance that was
 tried. The target stays at 400 ps. Routed and extracted, the tree of the
 split gates came to 375.5 ps at SS and 254.5 ps at FF, with the registers
 spread over 50.4 ps at SS (run 18, layout report on the ECO's database).
+With the gates split at global placement it came to 386.8 ps at SS and
+253.5 ps at FF, spread over 53.9 ps at SS (run 21, layout report on the
+final database).
 
 The SRAM clock pins are taken off ``core_clk`` before the tree is built,
 because the builder would give macros a tree of their own and clock them

@@ -47,6 +47,7 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 19     clock tree              +30.1       0        0.0 (SS and FF)    n.r.      n.r.    n.r.
 19     global routing          +2.2        0        +7.6 (SS and FF)   0         n.r.    n.r.
 20     routed, after ECO       +1.6        0        +9.4 / +0.1        n.r.      0       n.r.
+21     routed, after ECO       +10.3       0        +14.0 / +1.3       n.r.      0       11,119 um2
 =====  ======================  ==========  =======  =================  ========  ======  ============
 
 Run 8's DRC count is the detailed router's after its first pass, when the
@@ -118,3 +119,6 @@ working copy of the commit that splits the gates at global placement.
 Run 20 took run 18's routed database through the ECO in rounds, the final
 stage and a sign-off run in the same working copy; its row is the
 extraction after the last round, and its DRC count the ECO router's.
+Run 21 took run 19's global routing through detailed routing, the ECO, the
+final stage and a sign-off run in run 19's working copy; its row is the
+sign-off run's, whose every check of the design passed.

@@ -54,7 +54,7 @@ the row says otherwise.
 | SLVT share of cells | at most 35% | 5.1% | run 15, 6ff42d8 |
 | utilization | 46% at the floorplan | 47.9% routed | run 15, 6ff42d8 |
 | core_clk skew (project's target) | 60 ps | 49.1 ps at SS, 41.1 ps at FF, met (run 10: 108.2 ps at SS) | run 15, 6ff42d8 |
-| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 461.5 ps at SS, not met; 287.6 ps at FF (run 10: 648.0 ps and 385.7 ps). The fourth attempt's tree: 375.5 ps at SS and 254.5 ps at FF on run 18's ECO database, not signed off | run 15, 6ff42d8; run 18, 2c659a1 in a working copy |
+| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 461.5 ps at SS, not met; 287.6 ps at FF (run 10: 648.0 ps and 385.7 ps). The fourth attempt's tree: 386.8 ps at SS and 253.5 ps at FF on run 21's final layout, whose sign-off run passed every check of the design, not from a clean checkout | run 15, 6ff42d8; run 21, 5fbdfba with cc1fe3e's ECO in a working copy |
 | clock slew at TT (sign-off) | 60 ps | 36.9 ps (run 10: 67.6 ps) | run 15, 6ff42d8 |
 | port-register skew in func (sign-off) | 50 ps | 19.0 ps at SS, 12.4 ps at TT, 14.7 ps at FF (run 10: 51.9 ps at SS) | run 15, 6ff42d8 |
 | detailed routing | no violation | 0 after seven passes (2 h 54 min on 14 threads); 0 after the ECO's routing of its 6 nets | run 15, 6ff42d8 |
@@ -217,6 +217,19 @@ only on one slew pin that the router had left and one corner spacing pair
 of the ECO's own routing, the two misses that the checker and the slew
 buffers now answer (`runs/run-20-eco-rounds.rst`).
 
+Run 21 routed run 19's global routing in its working copy (3 h 30 min,
+no violation after six passes) and took it through that ECO, the final
+stage and a sign-off run on 14 cores (`runs/run-21-split-signoff.rst`).
+The ECO swapped 20 cells to SLVT (setup -21.2 ps to +10.3 ps at SS) and
+found hold met (+1.3 ps at FF). The sign-off run passed all 27 checks of
+the design and failed only the record check, since the split tree's cell
+area (11,119 um2) and power (36.8 mW) differ from release 1.0's recorded
+figures and the run did not renew them. The layout report passed with
+`core_clk` insertion at 386.8 ps at SS and 253.5 ps at FF against 400 ps,
+and skew at 53.9 ps and 41.5 ps. This is not yet a signed-off layout: the
+flow has to give the same in one `make signoff SIGNOFF_ARGS=--record` from
+a clean checkout, about six hours.
+
 Weaknesses that are known and not fixed:
 
 - The flow's port budgets take their reference pin when the SDC is first
@@ -243,6 +256,10 @@ Weaknesses that are known and not fixed:
   attempt. It looks only 1 um around the guides of the nets that it
   routed, and the stage fails after three attempts that each find a new
   held net in a violation.
+- The ECO's slew buffers have run only in a scratch session up to the
+  estimate (run 20), and in run 21 the ECO routed nothing, so neither
+  they nor the checker have acted in a whole run with the sign-off run
+  after it.
 - The ECO's hold target is 0 ps on the flow's extraction, which equalled
   the sign-off run's figures in runs 14, 15 and 20; there is no margin
   for a difference between the two.
