@@ -110,4 +110,9 @@ it routed nothing.
 
 The fourth attempt at the insertion target now passes every sign-off check
 of the design and every project check in a working copy. The same flow
-has yet to run as one ``make signoff`` from a clean checkout.
+has yet to run as one ``make signoff`` from a clean checkout. A start of
+that run in a fresh clone of commit 47248d9, with an empty build folder,
+was stopped after the clock tree stage for want of time; up to there its
+databases (synthesis, floorplan, global and detailed placement, clock
+tree) were equal, byte for byte, to run 19's, on which this run's routing
+rests.
