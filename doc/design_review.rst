@@ -476,7 +476,10 @@ are named by their plusargs.
        round 2 found the one path at -7.4 ps and added one buffer, round 3
        found setup +1.6 ps at SS and hold +0.1 ps at FF, nothing to
        repair; its sign-off run passed the slack check in both modes at
-       every corner
+       every corner; runs 21 and 22 (22 the release run): round 1 swapped
+       20 cells to SLVT, round 2 confirmed setup +10.3 ps at SS and hold
+       +1.3 ps at FF on a new extraction, and the sign-off run gave the
+       same figures
    * - F6
      - A net can come out of the router over its slew limit that the
        global route's estimate, with the 20% slew margin, kept under it,
@@ -489,7 +492,9 @@ are named by their plusargs.
        repair_design, tried first, found the pin and changed nothing.
      - run 20's sign-off run (electrical failed on that pin); a scratch
        session of the ECO up to that step: one buffer, 24.9 ps at the pin
-       on the estimate; run 21 is its first whole run
+       on the estimate; in runs 21 and 22 (22 the release run) the count
+       found 0 pins over either limit on the router's wires, so no slew
+       buffer has yet been placed in a whole run
    * - F7
      - The ECO's router holds special wires to its spacing rules but not
        to the corner spacing rule. In run 20 a net of a new hold buffer
@@ -508,4 +513,5 @@ are named by their plusargs.
        nothing, and a second routing in one session stopped with
        ``DRT-0053``; the second attempt routed 55 nets, the checker then
        found nothing, and the pair was gone (with the held net ripped up
-       instead, the checker found another one beside it)
+       instead, the checker found another one beside it); in runs 21 and
+       22 the ECO routed nothing, so the checker did not run there

@@ -11,12 +11,14 @@ signed off and the figures that integration needs.
 
 .. note::
 
-   Every view and figure in this note comes from run 15 (see its run
-   record), the release run of release 1.0: one ``make signoff
-   SIGNOFF_ARGS=--record`` in a fresh clone of commit 6ff42d8 whose build
+   Every view and figure in this note comes from run 22 (see its run
+   record), the release run of release 1.1: one ``make signoff
+   SIGNOFF_ARGS=--record`` in a fresh clone of commit 074b002 whose build
    folder began empty, from synthesis through the timing ECO, fill, GDS
    and the hand-off views to the sign-off run and the project's checks.
-   Its sign-off run ended in SIGNOFF PASS.
+   Its sign-off run ended in SIGNOFF PASS, and every project check passed.
+   Release 1.0 (run 15, commit 6ff42d8) had the earlier clock tree and
+   missed the insertion target; its figures are in run 15's record.
 
 Delivered views
 ---------------
@@ -49,29 +51,25 @@ chip must time the block from its netlist, its SPEF and ``mvbf_shift.sdc``.
 Sign-off status
 ---------------
 
-Run 15's sign-off run ended in SIGNOFF PASS: all 27 applicable checks
-passed in both modes at SS, TT and FF (design, size, structure,
-placement, grid, crossings, macros, equiv, bench, coverage, electrical,
-parasitics, corners, slack, lvs, power, exceptions, constrained, clocks,
-sdc, gatesim, ir, drc, rtl, routing, mutants and goals). Its lock check
-had nothing to compare in the clone's folder and gave N/A; ``signoff
-lock`` on the same locked files in a checkout passed. Two targets of the
-project's own are not met and stay open:
+Run 22's sign-off run ended in SIGNOFF PASS: all 27 applicable checks
+passed in both modes at SS, TT and FF (design, size,
+structure, placement, grid, crossings, macros, equiv, bench, coverage,
+electrical, parasitics, corners, slack, lvs, power, exceptions,
+constrained, clocks, sdc, gatesim, ir, drc, rtl, routing, mutants and
+goals). Its lock check had nothing to compare in the clone's folder and
+gave N/A, and the record check wrote the run's figures rather than
+comparing them; ``signoff lock`` on the same locked files in a checkout
+passed. The project's layout report passed with ``core_clk`` insertion at
+386.8 ps at SS and 253.5 ps at FF against the specification's 400 ps, so
+the block is signed off in the sense of the requirements (SIGNOFF PASS
+and every project script passing). One target stays open:
 
 ==============================  ==========================  =================
 item                            measured                    limit
 ==============================  ==========================  =================
-``core_clk`` insertion          461.5 ps SS, 287.6 ps FF    400 ps
-                                (layout report)             (specification)
-placed cells                    77,057 in the final         about 50,000
+placed cells                    78,694 in the final         about 50,000
                                 layout                      (requirement)
 ==============================  ==========================  =================
-
-The project's layout report fails on the insertion delay, so run 15's
-``make signoff`` ended with an error and the block is not signed off in
-the sense of the requirements (SIGNOFF PASS and every project script
-passing). Three different attempts have missed the 400 ps; release 1.0 is
-delivered from this layout with the miss listed.
 
 The read-back of the views (section Read-back of the views) adds these
 items for integration:
@@ -79,14 +77,18 @@ items for integration:
 - The timing models carry the 5% derates of the sign-off run in their
   setup and hold arcs. ``write_timing_model`` leaves the derates out, so
   the hand-off script moves each check arc by the derated minus the
-  underated requirement at its port. On run 15's layout the setup arcs
-  moved by 1.4 to 35.7 ps at SS and 0.7 to 22.7 ps at FF, and the hold
-  arcs by 4.7 to 26.5 ps and 2.7 to 15.8 ps. The setup arcs then agree
-  with the sign-off run within 9.1 ps at SS and 3.5 ps at FF (both at
-  ``m_axis_tready``). The
+  underated requirement at its port. On run 22's layout the setup arcs
+  moved by 1.4 to 32.5 ps at SS and 0.7 to 20.4 ps at FF, and the hold
+  arcs by 4.2 to 25.2 ps and 2.6 to 16.2 ps. The setup arcs then agree
+  with the sign-off run within 6.5 ps at SS and 5.2 ps at FF (both on
+  ``s_axis_tdata``). The
   clock-to-output arcs are left as written, since the chip derates them
-  as it derates any cell delay, and lie 6.8 to 14.8 ps under the sign-off
+  as it derates any cell delay, and lie 9.2 to 15.0 ps under the sign-off
   run's figures, on the pessimistic side.
+- Hold at FF closes inside the block by +1.3 ps. A chip that times the
+  block flat, with its own wires at the boundary, may find hold inside
+  the block a few picoseconds worse than the block's own sign-off run
+  did; that difference was not measured here.
 - The timing models give VDD and VSS as plain input pins without arcs,
   not as supply pins.
 - The scan chain order and inversion are not yet among the views (section
@@ -96,12 +98,12 @@ The exchange
 ------------
 
 The bank-to-bank exchange of the eigen engine closes in its single cycle at
-SS with 598.7 ps of slack. Its worst path runs from bank 5 to bank 3
+SS with 627.6 ps of slack. Its worst path runs from bank 5 to bank 3
 (``g_entry[11].value[5]``, entry 11 as the permutation moves it),
-271.9 ps from the launch clock pin to the capture D pin, of which 13.8 ps
-is wire, a share of 5.1%. We take the share as the sum of the net delays
+281.9 ps from the launch clock pin to the capture D pin, of which 19.1 ps
+is wire, a share of 6.8%. We take the share as the sum of the net delays
 along the whole path, from the launch clock pin to the capture D pin, over
-that path's delay. The path is 66.6 um long (driver to load, summed over
+that path's delay. The path is 67.0 um long (driver to load, summed over
 its nets) and passes through two cells, the OA222x2 of the bank's D mux
 and the INVx1 behind it. ``scripts/report_exchange.tcl`` counts every
 buffer and inverter on the path as a repeater, so the INVx1 gives the
@@ -118,17 +120,16 @@ direction      banks   slack (ps)  delay (ps)  wire (ps)      length (um)  repea
                                                                            (buffers,
                                                                            inverters)
 =============  ======  ==========  ==========  =============  ===========  =========
-west           5 to 3  598.7       271.9       13.8 (5.1%)    66.6         1
-east           2 to 4  648.6       244.0       8.4 (3.5%)     32.8         1
-within a pair  0 to 0  693.2       209.7       2.2 (1.1%)     10.7         0
+west           5 to 3  627.6       281.9       19.1 (6.8%)    67.0         1
+east           2 to 4  639.0       285.7       24.8 (8.7%)    60.2         0
+within a pair  6 to 7  687.2       224.8       6.3 (2.8%)     21.9         0
 =============  ======  ==========  ==========  =============  ===========  =========
 
-The worst path within a pair stays in bank 0 (entry 7 to entry 5). Every
-one of the eight moves has a path, and no other pair of banks has a path
-to a D pin. These figures come from ``scripts/report_exchange.tcl`` on
-the final database with the hand-off SPEF and the func constraints at SS,
-in run 15's ``make signoff``. The layout report gives the same worst path
-and share.
+Every one of the eight moves has a path, and no other pair of banks has a
+path to a D pin. These figures come from ``scripts/report_exchange.tcl``
+on the final database with the hand-off SPEF and the func constraints at
+SS, in run 22's ``make signoff``. The layout report gives the same worst
+path and share.
 
 Outline and pins
 ----------------
@@ -169,20 +170,20 @@ chip's straps lie elsewhere, the feed points and the drop below no longer
 hold.
 
 The sustained workload of the testbench (1 GHz, func mode, FF) draws
-35.4 mW in run 15's sign-off run, with the static drop at those feed
+36.8 mW in run 22's sign-off run, with the static drop at those feed
 points:
 
 ==========================  =========
 figure                      value
 ==========================  =========
-total power                 35.4 mW
-internal                    21.6 mW
-switching                   7.2 mW
+total power                 36.8 mW
+internal                    22.6 mW
+switching                   7.6 mW
 leakage                     0.6 mW
-clock network               6.2 mW
+clock network               7.7 mW
 four SRAMs                  17.3 mW
-static drop, VDD            0.61% (4.7 mV)
-static drop, VSS            0.71% (5.5 mV)
+static drop, VDD            0.47% (3.6 mV)
+static drop, VSS            0.52% (4.0 mV)
 ==========================  =========
 
 The SRAM views are abstracts with typical-only timing, so the SRAM power
@@ -198,17 +199,17 @@ registers (integration notes, section Timing at the boundary).
 ==============  ===========  ===========  ================  ================
 clock           mean, SS     mean, FF     latest, SS        latest, FF
 ==============  ===========  ===========  ================  ================
-``core_clk``    404.3 ps     249.8 ps     461.5 ps          287.6 ps
-``apb_pclk``    135.5 ps     80.1 ps      161.2 ps          95.7 ps
+``core_clk``    329.4 ps     211.3 ps     386.8 ps          253.5 ps
+``apb_pclk``    129.2 ps     77.7 ps      157.7 ps          95.2 ps
 ==============  ===========  ===========  ================  ================
 
 The mean arrivals are the sign-off run's, and the latest arrivals the
 layout report's (with the 5% late derate). The timing models give
-``core_clk`` a longest clock tree path of 414.8 ps (rising) and 442.3 ps
-(falling) at SS and 263.9 and 280.2 ps at FF, and a shortest of 350.1 and
-378.0 ps at SS and 216.3 and 224.0 ps at FF. A chip tool that balances on
+``core_clk`` a longest clock tree path of 343.5 ps (rising) and 366.0 ps
+(falling) at SS and 231.4 and 247.2 ps at FF, and a shortest of 268.7 and
+281.5 ps at SS and 179.3 and 187.2 ps at FF. A chip tool that balances on
 the longest path instead of the mean arrival moves the port budgets by the
-difference, 10.5 ps on the rising edge at SS (14.1 ps at FF).
+difference, 14.1 ps on the rising edge at SS (20.1 ps at FF).
 
 Resets and scan chains
 ----------------------
@@ -242,7 +243,7 @@ chain  ports                                     clock         flops   inverting
 
 The lengths and inversions are traced from the delivered netlist by
 ``make scan-shift``, which also shifted 1,605 cycles through all eight
-chains in run 15. The chain order that a test program needs is in that
+chains in run 22. The chain order that a test program needs is in that
 target's chain description (``build/scan-shift/netlist/chains.txt``), which
 is not yet copied among the views.
 
@@ -258,7 +259,7 @@ Read-back of the views
 ``scripts/handoff_readback.tcl`` reads every view back as integration does,
 each in an OpenROAD session of its own, and fails on any mismatch or on a
 view it cannot read. The GDS is read by ``scripts/handoff_gds.py`` in
-KLayout. On run 15's views it gave:
+KLayout. On run 22's views it gave:
 
 =====================  ===================================================  ======
 view                   what was checked                                     result
@@ -271,11 +272,11 @@ LEF                    size against the frozen outline, every pin's edge    pass
 Liberty, SS and FF     read by OpenSTA, one cell ``mvbf``, ports equal to   pass
                        the LEF pins, the 310 core_clk clock-to-output and
                        setup arcs against the sign-off run's port slacks
-                       (largest difference 14.8 ps at SS and 8.0 ps at
+                       (largest difference 15.0 ps at SS and 10.9 ps at
                        FF, limit 20 ps)
 netlists               both read and linked, the same instances, cells and  pass
                        nets as the final database (``mvbf.v`` leaves out
-                       the 3,692 taps and 117,266 fill and decap cells),
+                       the 3,692 taps and 116,225 fill and decap cells),
                        every supply pin of ``mvbf_pg.v`` on its rail
 SDC, func and shift    read on ``mvbf.v``, every one of 2,799 and 2,795     pass
                        object queries matched

@@ -9,12 +9,34 @@ Jacobi rotations, and applies the projected minimum-variance weight to give
 one 24-bit sample a depth on a 32-bit AXI4-Stream port. Registers are on a
 32-bit APB port with its own 100 MHz clock.
 
-![routed layout](runs/layout.png)
+![routed layout](runs/layout_run22.png)
 
-Run 15's routed layout (414 x 83 um), cells only, with the registers of each
-unit highlighted: the four SRAMs at the south edge on the west with the ring
-and covariance unit around them, the column banks and lanes in the middle,
-and the weight unit on the east.
+Run 22's final layout (414 x 83 um), the layout of release 1.1, cells
+only, with the registers of each unit highlighted: the four SRAMs at the
+south edge on the west with the ring and covariance unit around them, the
+column banks and lanes in the middle, and the weight unit on the east.
+
+## Release 1.1
+
+Release 1.1 is commit 074b002. Run 22 is one `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a fresh clone of that commit
+whose `build/` folder began empty: synthesis to GDS, the timing ECO, the
+hand-off views, the whole sign-off run and the project's own checks in
+one call of make, which ended without an error, in 5 hours 10 minutes
+(`runs/run-22-release.rst`). Its sign-off run ended in SIGNOFF PASS, with
+all 27 applicable checks passed (the lock check had nothing to compare in
+the clone's folder, and the record check wrote the run's figures to
+`runs/signoff.csv` instead of comparing them); `signoff lock` in the
+checkout passed. Every project check passed in the same run, the layout
+report among them: `core_clk` insertion is 386.8 ps at SS against the
+specification's 400 ps. By the requirements' rule the block is signed
+off.
+
+The placed-cell count stays over the requirement's estimate of about
+50,000: 71,390 cells after placement (the specification's corrected plan
+is about 71,300) and 78,694 in the final layout with the clock tree and
+the hold buffers. It stays listed in `signoff/pending`; the design is
+neither padded nor cut to move it.
 
 ## Release 1.0
 
@@ -27,47 +49,48 @@ SIGNOFF PASS, with all 27 applicable checks passed (the lock check had
 nothing to compare in the clone's folder; `signoff lock` passed in the
 checkout), and its figures are in `runs/signoff.csv`.
 
-The block is not signed off. The requirements sign a design off when such
+Release 1.0 was not signed off. The requirements sign a design off when such
 a run gives SIGNOFF PASS and the project's scripts pass, and one of them
-does not: the layout report fails on the `core_clk` insertion delay,
+did not: the layout report failed on the `core_clk` insertion delay,
 461.5 ps at SS against the specification's 400 ps, which three different
-attempts have missed (the cause is in `signoff/pending` and run 13's
-record), and `make signoff` ends with an error for it. Release 1.0 goes
-out from this routed database, as the requirements allow for such a
-target. Every other project check passed in the same run. The placed-cell
-count stays over the requirement's estimate of about 50,000 (77,057),
-also in `signoff/pending`.
+attempts had missed (run 13's record gives the cause), and `make signoff`
+ended with an error for it. Release 1.0 went out from that routed
+database, as the requirements allow for such a target. Every other
+project check passed in the same run. Its placed-cell count was 77,057.
 
 ## Targets and results
 
-Figures are run 15's at commit 6ff42d8, on extracted parasitics, unless
-the row says otherwise.
+Figures are run 22's at commit 074b002 (release 1.1), on extracted
+parasitics, unless the row says otherwise; release 1.0's (run 15, commit
+6ff42d8) follow in brackets where they differ.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | +18.4 ps (after the ECO's Vt swap of 9 cells; -37.8 ps before it in the flow's own timing) | run 15, 6ff42d8 |
-| hold in func and shift at SS, TT and FF | 0 | +9.0 ps at SS, +5.4 ps at TT, +0.5 ps at FF in both modes, after 3 ECO hold buffers (run 10: -45.9 ps in shift) | run 15, 6ff42d8 |
-| exchange, one cycle at SS | 1.0 ns | 271.9 ps, slack +598.7 ps, wire 5.1% of the path | run 15, 6ff42d8 |
-| cycles per sample, sustained run | at most 4,096 | 1,757 (bench `test=workload`) | run 15, 6ff42d8 |
-| placed cells | about 50,000 (requirement) | 77,057 standard cells in the final layout (layout report), 67,887 without buffers and ties (sign-off size check), not met | run 15, 6ff42d8 |
-| cells, the specification's corrected plan at LANES = 2 | about 74,300 synthesized, 71,300 placed | 74,279 synthesized, 71,285 placed | run 15, 6ff42d8 |
-| SLVT share of cells | at most 35% | 5.1% | run 15, 6ff42d8 |
-| utilization | 46% at the floorplan | 47.9% routed | run 15, 6ff42d8 |
-| core_clk skew (project's target) | 60 ps | 49.1 ps at SS, 41.1 ps at FF, met (run 10: 108.2 ps at SS) | run 15, 6ff42d8 |
-| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 461.5 ps at SS, not met; 287.6 ps at FF (run 10: 648.0 ps and 385.7 ps). The fourth attempt's tree: 386.8 ps at SS and 253.5 ps at FF on run 21's final layout, whose sign-off run passed every check of the design, not from a clean checkout | run 15, 6ff42d8; run 21, 5fbdfba with cc1fe3e's ECO in a working copy |
-| clock slew at TT (sign-off) | 60 ps | 36.9 ps (run 10: 67.6 ps) | run 15, 6ff42d8 |
-| port-register skew in func (sign-off) | 50 ps | 19.0 ps at SS, 12.4 ps at TT, 14.7 ps at FF (run 10: 51.9 ps at SS) | run 15, 6ff42d8 |
-| detailed routing | no violation | 0 after seven passes (2 h 54 min on 14 threads); 0 after the ECO's routing of its 6 nets | run 15, 6ff42d8 |
-| DRC, routing rules and LVS | sign-off | pass (run 13: 8 LVS shorts and 61 routing violations from the ECO's windowed routing) | run 15, 6ff42d8 |
-| static IR drop per rail | at most 3% | 0.61% VDD, 0.71% VSS | run 15, 6ff42d8 |
-| power, sustained workload at FF | - | 35.4 mW | run 15, 6ff42d8 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors proved equivalent (`make mutant-proofs`) | run 15, 6ff42d8 |
-| line and branch coverage | 90% | 100% of lines, 99.4% of branches | run 15, 6ff42d8 |
-| gatesim, equiv, rtl, crossings, size, power, IR, electrical, DRC, LVS | sign-off | pass | run 15, 6ff42d8 |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +10.3 ps (after the ECO's Vt swap of 20 cells; -21.2 ps before it in the flow's own extraction) [+18.4 ps] | run 22, 074b002 |
+| hold in func and shift at SS, TT and FF | 0 | +14.0 ps at SS, +9.4 ps at TT, +1.3 ps at FF in both modes, no ECO hold buffer [+9.0, +5.4, +0.5 ps after 3 ECO hold buffers] (run 10: -45.9 ps in shift) | run 22, 074b002 |
+| exchange, one cycle at SS | 1.0 ns | 281.9 ps, slack +627.6 ps, wire 6.8% of the path [271.9 ps, +598.7 ps, 5.1%] | run 22, 074b002 |
+| cycles per sample, sustained run | at most 4,096 | 1,757 (bench `test=workload`) | run 22, 074b002 |
+| placed cells | about 50,000 (requirement) | 78,694 standard cells in the final layout (layout report), 67,887 without buffers and ties (sign-off size check), not met [77,057] | run 22, 074b002 |
+| cells, the specification's corrected plan at LANES = 2 | about 74,300 synthesized, 71,300 placed | 74,279 synthesized, 71,390 placed [71,285] | run 22, 074b002 |
+| SLVT share of cells | at most 35% | 5.1% | run 22, 074b002 |
+| utilization | 46% at the floorplan | 48.9% routed [47.9%] | run 22, 074b002 |
+| core_clk skew (project's target) | 60 ps | 53.9 ps at SS, 41.5 ps at FF [49.1, 41.1 ps] (run 10: 108.2 ps at SS) | run 22, 074b002 |
+| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 386.8 ps at SS, 253.5 ps at FF, met [461.5 and 287.6 ps, not met] (run 10: 648.0 ps and 385.7 ps) | run 22, 074b002 |
+| clock slew at TT (sign-off) | 60 ps | 22.9 ps [36.9 ps] (run 10: 67.6 ps) | run 22, 074b002 |
+| port-register skew in func (sign-off) | 50 ps | 22.6 ps at SS, 21.0 ps at TT, 19.1 ps at FF [19.0, 12.4, 14.7 ps] (run 10: 51.9 ps at SS) | run 22, 074b002 |
+| detailed routing | no violation | 0 after six passes (3 h 30 min on 14 threads) [seven passes, 2 h 54 min]; the ECO routed nothing | run 22, 074b002 |
+| DRC, routing rules and LVS | sign-off | pass (run 13: 8 LVS shorts and 61 routing violations from the ECO's windowed routing) | run 22, 074b002 |
+| static IR drop per rail | at most 3% | 0.47% VDD, 0.52% VSS [0.61%, 0.71%] | run 22, 074b002 |
+| power, sustained workload at FF | - | 36.8 mW [35.4 mW] | run 22, 074b002 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors proved equivalent (`make mutant-proofs`) | run 22, 074b002 |
+| line and branch coverage | 90% | 100% of lines, 99.4% of branches | run 22, 074b002 |
+| gatesim, equiv, rtl, crossings, size, power, IR, electrical, DRC, LVS | sign-off | pass | run 22, 074b002 |
 
 The record of each run is in `runs/` (`runs/runs.rst` lists them); run
-15's is `runs/run-15-release.rst`, and runs 10 to 14 give the attempts and
-fixes that led to it.
+22's is `runs/run-22-release.rst`, and runs 16 to 21 give the fourth
+attempt at the insertion target that led to it; run 15's is
+`runs/run-15-release.rst`, and runs 10 to 14 give the attempts and fixes
+that led to release 1.0.
 
 ## Layout of the repository
 
@@ -170,9 +193,11 @@ are its sign-off figures. The sign-off command's lock check had nothing to
 compare in the clone's folder (N/A); `signoff lock` in the checkout at the
 same locked files passed.
 
-Insertion is still 461.5 ps at SS against the specification's 400 ps,
-after three attempts, and the placed-cell count is over the requirement's
-estimate; both are listed with their figures in `signoff/pending`.
+In release 1.0 insertion was still 461.5 ps at SS against the
+specification's 400 ps, after three attempts, and the placed-cell count
+was over the requirement's estimate. The fourth attempt below met the
+insertion target in release 1.1; the placed-cell count stays in
+`signoff/pending`.
 
 The flow after release 1.0 (commit 2c659a1) makes a fourth attempt, so it
 no longer builds release 1.0's clock tree. It splits the clock gates of
@@ -226,9 +251,15 @@ the design and failed only the record check, since the split tree's cell
 area (11,119 um2) and power (36.8 mW) differ from release 1.0's recorded
 figures and the run did not renew them. The layout report passed with
 `core_clk` insertion at 386.8 ps at SS and 253.5 ps at FF against 400 ps,
-and skew at 53.9 ps and 41.5 ps. This is not yet a signed-off layout: the
-flow has to give the same in one `make signoff SIGNOFF_ARGS=--record` from
-a clean checkout, about six hours.
+and skew at 53.9 ps and 41.5 ps. That was not yet a signed-off layout.
+
+Run 22, the release run of release 1.1, is one `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` from a clean checkout of 074b002
+(`runs/run-22-release.rst`): 5 hours 10 minutes in all, 2 h 49 min of it
+in detailed routing. Its databases up to the clock tree, its routing
+guides, the router's passes and its routed and final databases are those
+of runs 19 and 21, and its sign-off run ended in SIGNOFF PASS with the
+figures of run 21's.
 
 Weaknesses that are known and not fixed:
 
@@ -257,12 +288,16 @@ Weaknesses that are known and not fixed:
   routed, and the stage fails after three attempts that each find a new
   held net in a violation.
 - The ECO's slew buffers have run only in a scratch session up to the
-  estimate (run 20), and in run 21 the ECO routed nothing, so neither
-  they nor the checker have acted in a whole run with the sign-off run
-  after it.
+  estimate (run 20), and in runs 21 and 22 the ECO routed nothing, so
+  neither they nor the checker have acted in a whole run with the
+  sign-off run after it.
 - The ECO's hold target is 0 ps on the flow's extraction, which equalled
-  the sign-off run's figures in runs 14, 15 and 20; there is no margin
-  for a difference between the two.
+  the sign-off run's figures in runs 14, 15, 20, 21 and 22; there is no
+  margin for a difference between the two. Release 1.1 holds at FF by
+  +1.3 ps, so a chip that times the block flat, with its own parasitics
+  at the boundary, may see hold inside the block a few picoseconds worse
+  than the block's own sign-off run did; that difference was not
+  measured here.
 - The clock tree of the fourth attempt needs more hold buffers than
   release 1.0's (4,334 against 2,998 after global routing in run 19).
   They sit on paths between copies of one gate, between split and other
