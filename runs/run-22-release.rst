@@ -5,9 +5,11 @@ Run 22 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in a
 fresh clone of commit 074b002 whose ``build/`` folder began empty. Every
 stage from synthesis to GDS, the ECO in rounds, the hand-off views, the
 whole sign-off run and the project's own checks ran in one call of make,
-in the order that the Makefile gives, from 19:08 to 00:19, in 5 hours 10 minutes.
-Nothing else ran on the machine beside it but short reads of its result
-files. It is the run of release 1.1.
+in the order that the Makefile gives, from 19:08 to 00:19, in 5 hours 10
+minutes.
+Beside it ran only reads of its result files: comparisons with run 19's
+and 21's, two dumps of the global routing databases (about two minutes
+each) and the two pictures. It is the run of release 1.1.
 
 The commit's flow is the one that run 19 took to global routing (gates
 split at global placement, commit 5fbdfba) with the ECO in rounds of
@@ -54,8 +56,8 @@ The synthesis, floorplan, global and detailed placement and clock tree
 databases (``1_synth.odb``, ``2_floorplan.odb``, ``3_3_place_gp.odb``,
 ``3_place.odb``, ``4_cts.odb``) are equal, byte for byte, to run 19's in
 its working copy. The global routing database (``5_1_grt.odb``) is not:
-the two files first differ 40.9 MB in, where one count reads 2,018 in run
-19 and 2,019 here, and they differ in length by 8 bytes. Its routing
+the two files first differ 40.9 MB in, where one count reads 2,019 in run
+19 and 2,018 here, and run 22's file is 8 bytes shorter. Its routing
 guides (``route.guide``) are equal, and so are its log, line for line
 apart from run times, and a dump of every instance (cell, location,
 orientation, status), every net (type, rule, pins, wire length, guides)
