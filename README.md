@@ -148,8 +148,9 @@ commits, 43 minutes on a clone of c0636ea while run 13 shared the
 machine, 31.5 minutes on a clone of b0b6580 while run 14's sign-off
 and checks shared it (global placement 21.5 minutes of it, on 11 cores),
 39.3 minutes on a clone of aa3faa8 with no other run on the machine
-(global placement 24.9 minutes), and 63.7 minutes on a clone of 2c659a1
-at the lowest priority beside run 17's detailed routing on 14 threads. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
+(global placement 24.9 minutes), 63.7 minutes on a clone of 2c659a1
+at the lowest priority beside run 17's detailed routing on 14 threads,
+and 27.7 minutes on a clone of 862b73c with no other run on the machine. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
 uninterrupted, in a fresh clone whose `build/` folder began empty, in
 5 hours 11 minutes (`runs/run-10-release.rst`).
 
@@ -280,7 +281,7 @@ Weaknesses that are known and not fixed:
 - `check-hold-nets` compares the segments and vias of every tenth net and
   of every clock net; the patches that the router adds are compared only
   through the sign-off run's DRC and LVS.
-- CI takes 30 to 40 minutes against the 20-minute aim, most of it in
+- CI takes 28 to 40 minutes against the 20-minute aim, most of it in
   global placement, whose timing repair runs on one thread.
 - The ECO's router does not hold special wires to the corner spacing
   rule, so the held nets rest on the checker that follows each routing
