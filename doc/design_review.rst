@@ -112,7 +112,11 @@ are named by their plusargs.
      - The LANES rule of coming nearest 50,000 cells picks one lane, which
        gives 4,678 cycles a sample against the acceptance limit of 4,096.
      - high
-     - LANES is chosen only among 2 and 3, the values that meet 4,096.
+     - LANES is chosen only among 2 and 3, because the sizing decision must
+       not rest on the overlapped step schedule (A1) alone. With that
+       schedule one lane would give 3,437 cycles a sample (specification,
+       Throughput table, computed and not measured), which also meets
+       4,096.
      - bench ``test=workload``
    * - S2
      - A core reset that asserts asynchronously drops ``m_axis_tvalid`` and

@@ -54,12 +54,12 @@ interface      outside, func   outside, shift
 
 Port delays count from the mean clock arrival at the block's registers, so
 the chip must balance its clock to the block's inputs against that arrival.
-The ``core_clk`` insertion delay inside the block is large, about 460 ps
-at SS: the clock crosses most of the 414 um block from the west pin, and
-the gate groups are balanced to the latest of them (see the specification,
-section Clock tree). Its figures at SS and FF, and the clock tree paths of
-the timing models, are in the hand-off note, section Clocks. The hand-off
-Liberty models carry it in their clock-to-output and setup arcs.
+The ``core_clk`` insertion delay inside the block is large, because the
+clock crosses most of the 414 um block from the west pin and the gate groups
+are balanced to the latest of them (specification, section Clock tree). Its
+figures at SS and FF, and the clock tree paths of the timing models, are in
+the hand-off note, section Clocks. The hand-off Liberty models carry it in
+their clock-to-output and setup arcs.
 
 Resets and test
 ---------------

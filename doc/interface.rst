@@ -61,9 +61,10 @@ open line, is a protocol error. The outputs of such a line are undefined, and
 the block recovers at the next ``tuser`` that follows a ``tlast``.
 
 The ring holds 64 depth samples. ``s_axis_tready`` is low while the ring is
-full, while both entries of the line queue are in use and a first beat waits,
-during a core reset, and after a core reset until the core holds a
-configuration set.
+full, while both entries of the line queue are in use and an accepted first
+beat waits for one, for a cycle after a ring read delays a beat write, during
+a core reset, and after a core reset until the core holds a configuration
+set.
 
 Sample output
 -------------
@@ -126,12 +127,17 @@ until the crossing that follows has returned to idle. Bit 1 follows
 by an APB reset's release has ended, STATUS therefore reads 0x1 or 0x3,
 depending on whether the core still holds a set.
 
+A crossing returns to idle at most 7 ``apb_pclk`` plus 8 ``core_clk`` cycles
+(78 ns) after it starts.
+
 SAMPLES and LINES are copies of core counters that cross to the APB domain
 continuously. Outside a core reset, a read returns a count that was current at
-most 12 ``apb_pclk`` plus 8 ``core_clk`` cycles (128 ns) before the access.
-After an APB reset they read 0 until the first copy arrives, at most 7
-``apb_pclk`` plus 4 ``core_clk`` cycles after ``apb_presetn`` rises. During a
-core reset they keep the last count copied before it.
+most 12 ``apb_pclk`` plus 8 ``core_clk`` cycles (128 ns) before the edge that
+ends the setup phase. After an APB reset they read 0 until the first copy
+arrives, at most 7 ``apb_pclk`` plus 4 ``core_clk`` cycles after
+``apb_presetn`` rises. During a core reset they keep the last count copied
+before it. The first copy after a core reset arrives at most 4 ``apb_pclk``
+plus 4 ``core_clk`` cycles (44 ns) after ``core_rst_n`` rises.
 
 Resets
 ------
@@ -160,7 +166,8 @@ cycles (44 ns) after ``apb_presetn`` rises. ``apb_pready`` is low while the APB
 domain is in reset, so no transfer completes then. A transfer that completes
 before the synchronizer asserts the reset is carried out, and the reset then
 clears its register. A transfer held by the reset completes in the second
-cycle after the domain leaves it. When both resets are applied, the later
+cycle after the domain leaves it, and a read then returns the register as it
+is after the reset. When both resets are applied, the later
 release counts, and the core holds the reset values at most 4 ``apb_pclk``
 plus 7 ``core_clk`` cycles after it.
 
@@ -190,3 +197,5 @@ reset              minimum low time       at nominal clocks
 ``core_rst_n``     4 T_apb + 5 T_core     45 ns
 ``apb_presetn``    5 T_apb + 4 T_core     54 ns
 =================  =====================  ===================
+
+A reset may be applied again at any time after its release.

@@ -211,8 +211,8 @@ sent to the core as one set by a write to APPLY. The core takes the set that
 it holds when a line's first beat is accepted, and stores it in a two-entry
 line queue, so every depth of that line uses the same set. The loading is
 applied at each window of the line, and the keep value travels in the staging
-register with the matrix. A first beat waits while both queue entries hold
-lines that have not yet left the covariance unit.
+register with the matrix. A line keeps its queue entry until it has left the
+covariance unit.
 
 Throughput
 ----------
@@ -248,8 +248,10 @@ chosen among 2 and 3 only, since the plan's rule of coming nearest 50,000
 placed cells would otherwise pick one lane, and the sizing decision must not
 rest on the overlap alone. At two lanes the engine has 48,764 cells in run
 10's netlist (see Size), and a third lane would add about 7,100 more, so
-LANES is 2. The covariance unit (about
-450 cycles a window) and the weight unit overlap with the engine.
+LANES is 2. The covariance unit (about 450 cycles a window) and the weight
+unit overlap with the engine. The latency from a window's last depth to its
+sample is not specified; with the sink ready, samples leave at the rate of the
+table.
 
 The angle loop runs from the last write of a pivot entry to its cosine and
 sine in the registers that feed the lanes.
@@ -456,7 +458,9 @@ the core as a held snapshot behind a request and acknowledge handshake, and
 the status counters cross back the same way. Only the request and acknowledge
 bits pass through ``mvbf_sync``. The snapshot registers on the far side load
 with an enable that follows from the synchronized request, so the data is
-stable for at least two destination clock edges before it is taken.
+stable for at least two destination clock edges before it is taken. The two
+clocks may run at any ratio. Bounds are given in periods of both clocks, and
+the figures in ns hold at the nominal clocks.
 
 Each reset enters through ``mvbf_reset_sync``, whose output asserts and
 releases on the second or third clock edge after the port changes. In test mode
