@@ -147,13 +147,11 @@ PLACED ?= $(RESULTS)/3_place.odb
 CHECK_PLACE = LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
     MVBF_FUNC_SDC=$(ROOT)/flow/mvbf_func.sdc $(OPENROAD) scripts/check_place.tcl
 
-# Shift holds every clock gate's SE at 1, which OpenSTA reads as a stopped
-# clock, so its unconstrained endpoints are left to 'make early'.
 ci-place: gplace
-	PLACED_ODB=$(RESULTS)/2_floorplan.odb SDC= ENDPOINTS=0 GRID=1 $(CHECK_PLACE)
-	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SDC=flow/mvbf_flow.sdc ENDPOINTS=1 GRID=0 $(CHECK_PLACE)
-	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SDC=flow/mvbf_func.sdc ENDPOINTS=1 GRID=0 $(CHECK_PLACE)
-	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SDC=flow/mvbf_shift.sdc ENDPOINTS=0 GRID=0 $(CHECK_PLACE)
+	PLACED_ODB=$(RESULTS)/2_floorplan.odb SDC= GRID=1 $(CHECK_PLACE)
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SDC=flow/mvbf_flow.sdc GRID=0 $(CHECK_PLACE)
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SDC=flow/mvbf_func.sdc GRID=0 $(CHECK_PLACE)
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SDC=flow/mvbf_shift.sdc GRID=0 $(CHECK_PLACE)
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb LEGAL=0
 
 early: gplace

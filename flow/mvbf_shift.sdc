@@ -15,8 +15,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test controls
 # Test mode takes both resets straight from their ports.
 set_case_analysis 1 [get_ports scan_mode]
-# Every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Every flop takes its scan input. scan_en is held at 1 on the scan flops'
+# SE pins rather than at the port, because the port also drives the SE pin
+# of every clock gate, and OpenSTA stops a gate's CLK to GCLK arc once SE is
+# a constant 1, which would leave every flop behind a gate unclocked. Left
+# free at the gates, scan_en opens them as it does on the tester, and its
+# clock gating checks are timed like any input.
+set scan_enables {}
+foreach flop [get_cells -quiet -filter "ref_name =~ SDFH*" *] {
+    foreach pin [get_pins -of_objects $flop] {
+        if {[get_property $pin lib_pin_name] eq "SE"} { lappend scan_enables $pin }
+    }
+}
+if {[llength $scan_enables]} {
+    set_case_analysis 1 $scan_enables
+}
 
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -51,20 +64,25 @@ set_input_delay {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+# scan_en also opens the apb_pclk clock gates, so it is timed against both
+# clocks.
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
 
 # clock crossings
 # No chain crosses between the domains (the stitcher builds chains 0 to 6 of
 # core_clk flops and chain 7 of apb_pclk flops, and the CI floorplan check
 # fails a chain that holds a flop of the other clock), so every path between
-# them is a functional crossing: a handshake snapshot or request into its
-# receiving register or synchronizer, or apb_presetn into the core domain's
-# reset monitor. Each ends at a D pin, which captures nothing while scan_en
-# holds every flop on its scan input, and in func mode these crossings are
-# asynchronous, bounded in delay and free of hold. On the built tree the
-# core_clk registers take the clock about 0.35 ns after the apb_pclk ones at
-# SS, which the tester's common edge would turn into a hold miss on each of
-# them (run 9: 35 endpoints, down to -0.351 ns). Hold is therefore not timed
-# between the two clocks in this mode; setup stays timed on the common
-# 10 ns edge.
+# them but scan_en's is a functional crossing: a handshake snapshot or
+# request into its receiving register or synchronizer, or apb_presetn into
+# the core domain's reset monitor. Each ends at a D pin, which captures
+# nothing while scan_en holds every flop on its scan input, and in func mode
+# these crossings are asynchronous, bounded in delay and free of hold. On the
+# built tree the core_clk registers take the clock about 0.35 ns after the
+# apb_pclk ones at SS, which the tester's common edge would turn into a hold
+# miss on each of them (run 9: 35 endpoints, down to -0.351 ns). Hold is
+# therefore not timed between the two clocks in this mode, and setup stays
+# timed on the common 10 ns edge. scan_en's hold into each domain's clock
+# gates is timed from its input delay on that domain's own clock.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]

@@ -1,5 +1,5 @@
 # Placed block against its constraints, macros and supplies
-# openroad -exit scripts/check_place.tcl, with PLACED_ODB, SDC, LIBS, ENDPOINTS and GRID set
+# openroad -exit scripts/check_place.tcl, with PLACED_ODB, SDC, LIBS and GRID set
 
 set failures {}
 proc fail {message} {
@@ -26,9 +26,7 @@ if {[catch {
     foreach lib $::env(LIBS) { read_liberty $lib }
     read_db $::env(PLACED_ODB)
 
-    # Every endpoint constrained, no loop, no unclocked register. In shift
-    # OpenSTA passes no edge through a clock gate whose SE is held at 1, so
-    # there only the names are checked (ENDPOINTS=0).
+    # every endpoint constrained, no loop, no unclocked register
     if {$::env(SDC) ne ""} {
         read_sdc $::env(SDC)
         set report [file join [file dirname $::env(PLACED_ODB)] check_setup.txt]
@@ -37,7 +35,7 @@ if {[catch {
         set text [read $file]
         close $file
         puts $text
-        if {$::env(ENDPOINTS) && [regexp {There (is|are) \d+ [^\n]*} $text problem]} {
+        if {[regexp {There (is|are) \d+ [^\n]*} $text problem]} {
             fail "$::env(SDC): $problem"
         }
     }
