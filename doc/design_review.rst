@@ -517,5 +517,20 @@ are named by their plusargs.
        nothing, and a second routing in one session stopped with
        ``DRT-0053``; the second attempt routed 55 nets, the checker then
        found nothing, and the pair was gone (with the held net ripped up
-       instead, the checker found another one beside it); in runs 21 and
-       22 the ECO routed nothing, so the checker did not run there
+       instead, the checker found another one beside it); in runs 21 to
+       23 the ECO routed nothing, so the checker did not run there
+   * - F8
+     - The shift constraints held ``scan_en`` at 1 at its port, which also
+       drives the SE pin of every clock gate, and OpenSTA disables a
+       gate's CLK to GCLK arc when SE is a constant 1. In the shift mode
+       only the registers outside the gates were clocked, and CI's
+       constraint check on the shift SDC did not count unconstrained
+       endpoints.
+     - high
+     - The shift SDC holds SE at 1 on the scan flops' own SE pins, and
+       ``scan_en`` gets an input delay on both clocks. ``make ci-place``
+       counts unconstrained endpoints in the shift mode as in func.
+     - run 23's placed database: 14,118 unconstrained endpoints under the
+       old shift SDC (the check fails) and none under the new one; run
+       23's sign-off run: shift hold +12.7, +9.7 and +1.3 ps at SS, TT and
+       FF with every scan flop clocked

@@ -9,12 +9,36 @@ Jacobi rotations, and applies the projected minimum-variance weight to give
 one 24-bit sample a depth on a 32-bit AXI4-Stream port. Registers are on a
 32-bit APB port with its own 100 MHz clock.
 
-![routed layout](runs/layout_run22.png)
+![routed layout](runs/layout_run23.png)
 
-Run 22's final layout (414 x 83 um), the layout of release 1.1, cells
+Run 23's final layout (414 x 83 um), the layout of release 1.2, cells
 only, with the registers of each unit highlighted: the four SRAMs at the
 south edge on the west with the ring and covariance unit around them, the
 column banks and lanes in the middle, and the weight unit on the east.
+
+## Release 1.2
+
+Release 1.2 is commit ea46c44. Its shift constraints hold `scan_en` at 1
+on the scan flops' SE pins, so that the clock gates pass the clock in the
+shift mode and every scan flop is timed for setup and hold there; CI's
+constraint check counts unconstrained endpoints in that mode as in func.
+Run 23 built the block from an empty `build/` folder in the checkout, in
+two calls of make: `make route` at commit 289a314, whose files for every
+flow stage equal ea46c44's, and `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=12` at ea46c44, which went on from the ECO
+(`runs/run-23-shift-timed.rst`). It took 2 hours 58 minutes and make
+ended without an error. The sign-off run ended in SIGNOFF PASS with all
+28 applicable checks passed, the lock check among them, and every project
+check passed in the same run. The shift mode's hold is +12.7 ps at SS,
++9.7 ps at TT and +1.3 ps at FF on every scan flop, the figures of func.
+
+Run 23 did not run in a fresh clone of ea46c44, as the release runs of
+releases 1.0 and 1.1 did, and the requirements sign a design off on one
+`make signoff` from a clean checkout. Each stage is keyed by the content
+of its inputs alone, so such a run would start from the same files at
+every stage, but it has not been run for release 1.2. Run 23's detailed
+routing differs from run 22's (the design and the cells are the same),
+for a cause that was not traced.
 
 ## Release 1.1
 
@@ -29,8 +53,10 @@ the clone's folder, and the record check wrote the run's figures to
 `runs/signoff.csv` instead of comparing them); `signoff lock` in the
 checkout passed. Every project check passed in the same run, the layout
 report among them: `core_clk` insertion is 386.8 ps at SS against the
-specification's 400 ps. By the requirements' rule the block is signed
-off.
+specification's 400 ps. Its shift constraints held `scan_en` at 1 at the
+port, which OpenSTA reads as a stopped clock at every clock gate, so its
+sign-off run timed the shift mode only on the registers outside the
+gates, about 430 of 9,613 scan flops (run 23's record).
 
 The placed-cell count stays over the requirement's estimate of about
 50,000: 71,390 cells after placement (the specification's corrected plan
@@ -60,34 +86,36 @@ project check passed in the same run. Its placed-cell count was 77,057.
 
 ## Targets and results
 
-Figures are run 22's at commit 074b002 (release 1.1), on extracted
-parasitics, unless the row says otherwise; release 1.0's (run 15, commit
-6ff42d8) follow in brackets where they differ.
+Figures are run 23's at commit ea46c44 (release 1.2), on extracted
+parasitics, unless the row says otherwise; release 1.1's (run 22, commit
+074b002) follow in brackets where they differ.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | +10.3 ps (after the ECO's Vt swap of 20 cells; -21.2 ps before it in the flow's own extraction) [+18.4 ps] | run 22, 074b002 |
-| hold in func and shift at SS, TT and FF | 0 | +14.0 ps at SS, +9.4 ps at TT, +1.3 ps at FF in both modes, no ECO hold buffer [+9.0, +5.4, +0.5 ps after 3 ECO hold buffers] (run 10: -45.9 ps in shift) | run 22, 074b002 |
-| exchange, one cycle at SS | 1.0 ns | 281.9 ps, slack +627.6 ps, wire 6.8% of the path [271.9 ps, +598.7 ps, 5.1%] | run 22, 074b002 |
-| cycles per sample, sustained run | at most 4,096 | 1,757 (bench `test=workload`) | run 22, 074b002 |
-| placed cells | about 50,000 (requirement) | 78,694 standard cells in the final layout (layout report), 67,887 without buffers and ties (sign-off size check), not met [77,057] | run 22, 074b002 |
-| cells, the specification's corrected plan at LANES = 2 | about 74,300 synthesized, 71,300 placed | 74,279 synthesized, 71,390 placed [71,285] | run 22, 074b002 |
-| SLVT share of cells | at most 35% | 5.1% | run 22, 074b002 |
-| utilization | 46% at the floorplan | 48.9% routed [47.9%] | run 22, 074b002 |
-| core_clk skew (project's target) | 60 ps | 53.9 ps at SS, 41.5 ps at FF [49.1, 41.1 ps] (run 10: 108.2 ps at SS) | run 22, 074b002 |
-| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 386.8 ps at SS, 253.5 ps at FF, met [461.5 and 287.6 ps, not met] (run 10: 648.0 ps and 385.7 ps) | run 22, 074b002 |
-| clock slew at TT (sign-off) | 60 ps | 22.9 ps [36.9 ps] (run 10: 67.6 ps) | run 22, 074b002 |
-| port-register skew in func (sign-off) | 50 ps | 22.6 ps at SS, 21.0 ps at TT, 19.1 ps at FF [19.0, 12.4, 14.7 ps] (run 10: 51.9 ps at SS) | run 22, 074b002 |
-| detailed routing | no violation | 0 after six passes (3 h 30 min on 14 threads) [seven passes, 2 h 54 min]; the ECO routed nothing | run 22, 074b002 |
-| DRC, routing rules and LVS | sign-off | pass (run 13: 8 LVS shorts and 61 routing violations from the ECO's windowed routing) | run 22, 074b002 |
-| static IR drop per rail | at most 3% | 0.47% VDD, 0.52% VSS [0.61%, 0.71%] | run 22, 074b002 |
-| power, sustained workload at FF | - | 36.8 mW [35.4 mW] | run 22, 074b002 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors proved equivalent (`make mutant-proofs`) | run 22, 074b002 |
-| line and branch coverage | 90% | 100% of lines, 99.4% of branches | run 22, 074b002 |
-| gatesim, equiv, rtl, crossings, size, power, IR, electrical, DRC, LVS | sign-off | pass | run 22, 074b002 |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +7.9 ps (after the ECO's Vt swap of 20 cells; -22.7 ps before it in the flow's own extraction) [+10.3 ps] | run 23, ea46c44 |
+| hold in func and shift at SS, TT and FF | 0 | +12.7 ps at SS, +9.7 ps at TT, +1.3 ps at FF in both modes, the shift mode on every scan flop, no ECO hold buffer [+14.0, +9.4, +1.3 ps, the shift mode on the registers outside the clock gates only] (run 10: -45.9 ps in shift) | run 23, ea46c44 |
+| shift mode at 100 MHz, every endpoint constrained | 0 unconstrained | 0; setup +4,343.1 ps at SS [14,118 unconstrained endpoints at global placement] | run 23, ea46c44 |
+| exchange, one cycle at SS | 1.0 ns | 281.8 ps, slack +627.8 ps, wire 6.8% of the path [281.9 ps, +627.6 ps] | run 23, ea46c44 |
+| cycles per sample, sustained run | at most 4,096 | 1,757 (bench `test=workload`) | run 23, ea46c44 |
+| placed cells | about 50,000 (requirement) | 78,694 standard cells in the final layout (layout report), 67,887 without buffers and ties (sign-off size check), not met | run 23, ea46c44 |
+| cells, the specification's corrected plan at LANES = 2 | about 74,300 synthesized, 71,300 placed | 74,279 synthesized, 71,390 placed | run 23, ea46c44 |
+| SLVT share of cells | at most 35% | 5.1% | run 23, ea46c44 |
+| utilization | 46% at the floorplan | 48.9% routed | run 23, ea46c44 |
+| core_clk skew (project's target) | 60 ps | 52.3 ps at SS, 39.5 ps at FF [53.9, 41.5 ps] (run 10: 108.2 ps at SS) | run 23, ea46c44 |
+| core_clk insertion (specification's target) | 400 ps at SS (300 ps before the derivation in the specification, Clock tree) | 385.3 ps at SS, 251.1 ps at FF, met [386.8 and 253.5 ps] (release 1.0: 461.5 and 287.6 ps, not met) | run 23, ea46c44 |
+| clock slew at TT (sign-off) | 60 ps | 22.9 ps (run 10: 67.6 ps) | run 23, ea46c44 |
+| port-register skew in func (sign-off) | 50 ps | 20.4 ps at SS, 18.9 ps at TT, 17.1 ps at FF [22.6, 21.0, 19.1 ps] (run 10: 51.9 ps at SS) | run 23, ea46c44 |
+| detailed routing | no violation | 0 after seven passes (1 h 30 min on 14 threads) [six passes, 2 h 43 min]; the ECO routed nothing | run 23, ea46c44 |
+| DRC, routing rules and LVS | sign-off | pass (run 13: 8 LVS shorts and 61 routing violations from the ECO's windowed routing) | run 23, ea46c44 |
+| static IR drop per rail | at most 3% | 0.47% VDD, 0.51% VSS [0.47%, 0.52%] | run 23, ea46c44 |
+| power, sustained workload at FF | - | 36.8 mW | run 23, ea46c44 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors proved equivalent (`make mutant-proofs`) | run 23, ea46c44 |
+| line and branch coverage | 90% | 100% of lines, 99.4% of branches | run 23, ea46c44 |
+| gatesim, equiv, rtl, crossings, size, power, IR, electrical, DRC, LVS | sign-off | pass | run 23, ea46c44 |
 
 The record of each run is in `runs/` (`runs/runs.rst` lists them); run
-22's is `runs/run-22-release.rst`, and runs 16 to 21 give the fourth
+23's is `runs/run-23-shift-timed.rst`; run 22's is
+`runs/run-22-release.rst`, and runs 16 to 21 give the fourth
 attempt at the insertion target that led to it; run 15's is
 `runs/run-15-release.rst`, and runs 10 to 14 give the attempts and fixes
 that led to release 1.0.
@@ -150,7 +178,9 @@ and checks shared it (global placement 21.5 minutes of it, on 11 cores),
 39.3 minutes on a clone of aa3faa8 with no other run on the machine
 (global placement 24.9 minutes), 63.7 minutes on a clone of 2c659a1
 at the lowest priority beside run 17's detailed routing on 14 threads,
-and 27.7 minutes on a clone of 862b73c with no other run on the machine. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
+and 27.7 minutes on a clone of 862b73c with no other run on the machine,
+and 22.1 minutes on a clone of ea46c44 beside run 23's global and
+detailed routing. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
 uninterrupted, in a fresh clone whose `build/` folder began empty, in
 5 hours 11 minutes (`runs/run-10-release.rst`).
 
@@ -262,6 +292,15 @@ guides, the router's passes and its routed and final databases are those
 of runs 19 and 21, and its sign-off run ended in SIGNOFF PASS with the
 figures of run 21's.
 
+Run 23, the run of release 1.2, built the block again from an empty build
+folder with the shift constraints that time every scan flop
+(`runs/run-23-shift-timed.rst`). The flow needed no change for them: its
+own SDC leaves `scan_en` free, so its hold repair has always covered the
+shift paths behind the clock gates, and on run 23's clock tree and global
+routing databases the shift mode's hold equalled the flow's, endpoint by
+endpoint, but for seven reset paths of the control unit with at least
++11.9 ps.
+
 Weaknesses that are known and not fixed:
 
 - The flow's port budgets take their reference pin when the SDC is first
@@ -281,20 +320,21 @@ Weaknesses that are known and not fixed:
 - `check-hold-nets` compares the segments and vias of every tenth net and
   of every clock net; the patches that the router adds are compared only
   through the sign-off run's DRC and LVS.
-- CI takes 28 to 40 minutes against the 20-minute aim, most of it in
-  global placement, whose timing repair runs on one thread.
+- CI takes 22 to 40 minutes against the 20-minute aim (22.1 minutes on
+  a clone of ea46c44 beside run 23's routing), most of it in global
+  placement, whose timing repair runs on one thread.
 - The ECO's router does not hold special wires to the corner spacing
   rule, so the held nets rest on the checker that follows each routing
   attempt. It looks only 1 um around the guides of the nets that it
   routed, and the stage fails after three attempts that each find a new
   held net in a violation.
 - The ECO's slew buffers have run only in a scratch session up to the
-  estimate (run 20), and in runs 21 and 22 the ECO routed nothing, so
+  estimate (run 20), and in runs 21 to 23 the ECO routed nothing, so
   neither they nor the checker have acted in a whole run with the
   sign-off run after it.
 - The ECO's hold target is 0 ps on the flow's extraction, which equalled
-  the sign-off run's figures in runs 14, 15, 20, 21 and 22; there is no
-  margin for a difference between the two. Release 1.1 holds at FF by
+  the sign-off run's figures in runs 14, 15, 20 to 23; there is no
+  margin for a difference between the two. Release 1.2 holds at FF by
   +1.3 ps, so a chip that times the block flat, with its own parasitics
   at the boundary, may see hold inside the block a few picoseconds worse
   than the block's own sign-off run did; that difference was not
