@@ -179,8 +179,9 @@ and checks shared it (global placement 21.5 minutes of it, on 11 cores),
 (global placement 24.9 minutes), 63.7 minutes on a clone of 2c659a1
 at the lowest priority beside run 17's detailed routing on 14 threads,
 and 27.7 minutes on a clone of 862b73c with no other run on the machine,
-and 22.1 minutes on a clone of ea46c44 beside run 23's global and
-detailed routing. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
+22.1 minutes on a clone of ea46c44 beside run 23's global and
+detailed routing, and 19.5 minutes on a clone of aa5ac69 with no other
+run on the machine. Run 10 ran `make signoff SIGNOFF_ARGS=--record` once,
 uninterrupted, in a fresh clone whose `build/` folder began empty, in
 5 hours 11 minutes (`runs/run-10-release.rst`).
 
@@ -320,8 +321,8 @@ Weaknesses that are known and not fixed:
 - `check-hold-nets` compares the segments and vias of every tenth net and
   of every clock net; the patches that the router adds are compared only
   through the sign-off run's DRC and LVS.
-- CI takes 22 to 40 minutes against the 20-minute aim (22.1 minutes on
-  a clone of ea46c44 beside run 23's routing), most of it in global
+- CI took 19.5 minutes on the machine of run 23, within the 20-minute
+  aim, but 28 to 40 minutes on earlier machines, most of it in global
   placement, whose timing repair runs on one thread.
 - The ECO's router does not hold special wires to the corner spacing
   rule, so the held nets rest on the checker that follows each routing
