@@ -11,17 +11,10 @@ signed off and the figures that integration needs.
 
 .. note::
 
-   Every view and figure in this note comes from run 23 (see its run
-   record), the run of release 1.2. Run 23 rebuilt the block in a build folder that began empty,
-   with ``make route`` from synthesis through detailed routing and then
-   ``make signoff SIGNOFF_ARGS=--record`` through the timing ECO, fill,
-   GDS and the hand-off views to the sign-off run and the project's
-   checks. Its design and flow files were those of commit ea46c44. Its
-   sign-off run ended in SIGNOFF PASS, and every project check passed.
-   Releases 1.1 (run 22, commit 074b002) and 1.0 (run 15, commit
-   6ff42d8) came from earlier runs, whose records give their figures.
-   Their shift constraints left the flops behind the clock gates
-   untimed.
+   Every view and figure in this note comes from run 24 (see its run
+   record), the release run of release 1.2: one ``make signoff
+   SIGNOFF_ARGS=--record`` in a fresh clone of commit ea46c44 whose build
+   folder began empty.
 
 Delivered views
 ---------------
@@ -65,16 +58,18 @@ at a port.
 Sign-off status
 ---------------
 
-Run 23's sign-off run ended in SIGNOFF PASS: all 28 applicable checks
-passed in both modes at SS, TT and FF (lock, design, size, structure,
-placement, grid, crossings, macros, equiv, bench, coverage, electrical,
-parasitics, corners, slack, lvs, power, exceptions, constrained, clocks,
-sdc, gatesim, ir, drc, rtl, routing, mutants and goals). The record check
-wrote the run's figures rather than comparing them. The project's layout
-report passed with ``core_clk`` insertion at 385.3 ps at SS and 251.1 ps
-at FF against the specification's 400 ps, so the block is signed off in
-the sense of the requirements (SIGNOFF PASS and every project script
-passing). One target stays open:
+Release 1.2 is signed off in the sense of the requirements. Its release
+run, run 24, ended in SIGNOFF PASS with all 27 applicable checks passed
+in both modes at SS, TT and FF (design, size, structure, placement, grid,
+crossings, macros, equiv, bench, coverage, electrical, parasitics,
+corners, slack, lvs, power, exceptions, constrained, clocks, sdc,
+gatesim, ir, drc, rtl, routing, mutants and goals), and every project
+check passed in the same run. The lock check had nothing to compare in
+the clone's folder, and ``signoff lock`` passed in the checkout on the
+same locked files. The record check wrote the run's figures rather than
+comparing them. The layout report gives ``core_clk`` insertion at
+386.8 ps at SS and 253.5 ps at FF against the specification's 400 ps. One
+target stays open:
 
 ==============================  ==========================  =================
 item                            measured                    limit
@@ -89,15 +84,14 @@ items for integration:
 - The timing models carry the 5% derates of the sign-off run in their
   setup and hold arcs. ``write_timing_model`` leaves the derates out, so
   the hand-off script moves each check arc by the derated minus the
-  underated requirement at its port. On run 23's layout the setup arcs
-  moved by 1.4 to 32.4 ps at SS and 0.7 to 20.3 ps at FF, and the hold
-  arcs by 4.2 to 25.1 ps and 2.6 to 16.1 ps. The setup arcs then agree
-  with the sign-off run within 5.1 ps at SS and 3.4 ps at FF (both on
-  ``s_axis_tdata``). The
-  clock-to-output arcs are left as written, since the chip derates them
-  as it derates any cell delay, and lie 11.0 to 16.8 ps under the
-  sign-off run's figures at SS and 7.8 to 9.1 ps at FF, on the
-  pessimistic side.
+  underated requirement at its port. On run 24's layout the setup arcs
+  moved by 1.4 to 32.5 ps at SS and 0.7 to 20.4 ps at FF, and the hold
+  arcs by 4.2 to 25.2 ps and 2.6 to 16.2 ps. The setup arcs then agree
+  with the sign-off run within 6.5 ps at SS and 5.2 ps at FF (both on
+  ``s_axis_tdata``). The clock-to-output arcs are left as written, since
+  the chip derates them as it derates any cell delay, and lie 9.2 to
+  15.0 ps under the sign-off run's figures at SS and 9.6 to 10.9 ps at
+  FF, on the pessimistic side.
 - Hold at FF closes inside the block by +1.3 ps. A chip that times the
   block flat, with its own wires at the boundary, may find hold inside
   the block a few picoseconds worse than the block's own sign-off run
@@ -111,9 +105,9 @@ The exchange
 ------------
 
 The bank-to-bank exchange of the eigen engine closes in its single cycle at
-SS with 627.8 ps of slack. Its worst path runs from bank 5 to bank 3
+SS with 627.6 ps of slack. Its worst path runs from bank 5 to bank 3
 (``g_entry[11].value[5]``, entry 11 as the permutation moves it),
-281.8 ps from the launch clock pin to the capture D pin, of which 19.2 ps
+281.9 ps from the launch clock pin to the capture D pin, of which 19.1 ps
 is wire, a share of 6.8%. We take the share as the sum of the net delays
 along the whole path, from the launch clock pin to the capture D pin, over
 that path's delay. The path is 67.0 um long (driver to load, summed over
@@ -133,15 +127,15 @@ direction      banks   slack (ps)  delay (ps)  wire (ps)      length (um)  repea
                                                                            (buffers,
                                                                            inverters)
 =============  ======  ==========  ==========  =============  ===========  =========
-west           5 to 3  627.8       281.8       19.2 (6.8%)    67.0         1
-east           2 to 4  642.6       281.8       16.3 (5.8%)    59.6         0
-within a pair  6 to 7  685.8       226.5       6.5 (2.9%)     21.9         0
+west           5 to 3  627.6       281.9       19.1 (6.8%)    67.0         1
+east           2 to 4  639.0       285.7       24.8 (8.7%)    60.2         0
+within a pair  6 to 7  687.2       224.8       6.3 (2.8%)     21.9         0
 =============  ======  ==========  ==========  =============  ===========  =========
 
 Every one of the eight moves has a path, and no other pair of banks has a
 path to a D pin. These figures come from ``scripts/report_exchange.tcl``
 on the final database with the hand-off SPEF and the func constraints at
-SS, in run 23's ``make signoff``. The layout report gives the same worst
+SS, in run 24's ``make signoff``. The layout report gives the same worst
 path and share.
 
 Outline and pins
@@ -183,7 +177,7 @@ chip's straps lie elsewhere, the feed points and the drop below no longer
 hold.
 
 The sustained workload of the testbench (1 GHz, func mode, FF) draws
-36.8 mW in run 23's sign-off run, with the static drop at those feed
+36.8 mW in run 24's sign-off run, with the static drop at those feed
 points:
 
 ==========================  =========
@@ -196,7 +190,7 @@ leakage                     0.6 mW
 clock network               7.7 mW
 four SRAMs                  17.3 mW
 static drop, VDD            0.47% (3.6 mV)
-static drop, VSS            0.51% (4.0 mV)
+static drop, VSS            0.52% (4.0 mV)
 ==========================  =========
 
 The SRAM views are abstracts with typical-only timing, so the SRAM power
@@ -212,17 +206,17 @@ registers (integration notes, section Timing at the boundary).
 ==============  ===========  ===========  ================  ================
 clock           mean, SS     mean, FF     latest, SS        latest, FF
 ==============  ===========  ===========  ================  ================
-``core_clk``    329.4 ps     211.2 ps     385.3 ps          251.1 ps
-``apb_pclk``    129.2 ps     77.7 ps      157.6 ps          95.2 ps
+``core_clk``    329.4 ps     211.3 ps     386.8 ps          253.5 ps
+``apb_pclk``    129.2 ps     77.7 ps      157.7 ps          95.2 ps
 ==============  ===========  ===========  ================  ================
 
 The mean arrivals are the sign-off run's, and the latest arrivals the
 layout report's (with the 5% late derate). The timing models give
-``core_clk`` a longest clock tree path of 342.0 ps (rising) and 367.1 ps
-(falling) at SS and 229.1 and 244.6 ps at FF, and a shortest of 268.7 and
-281.8 ps at SS and 179.2 and 187.1 ps at FF. A chip tool that balances on
+``core_clk`` a longest clock tree path of 343.5 ps (rising) and 366.0 ps
+(falling) at SS and 231.4 and 247.2 ps at FF, and a shortest of 268.7 and
+281.5 ps at SS and 179.3 and 187.2 ps at FF. A chip tool that balances on
 the longest path instead of the mean arrival moves the port budgets by the
-difference, 12.7 ps on the rising edge at SS (17.9 ps at FF).
+difference, 14.1 ps on the rising edge at SS (20.1 ps at FF).
 
 Resets and scan chains
 ----------------------
@@ -256,7 +250,7 @@ chain  ports                                     clock         flops   inverting
 
 The lengths and inversions are traced from the delivered netlist by
 ``make scan-shift``, which also shifted 1,605 cycles through all eight
-chains in run 23. The chain order that a test program needs is in that
+chains in run 24. The chain order that a test program needs is in that
 target's chain description (``build/scan-shift/netlist/chains.txt``), which
 is not yet copied among the views.
 
@@ -272,7 +266,7 @@ Read-back of the views
 ``scripts/handoff_readback.tcl`` reads every view back as integration does,
 each in an OpenROAD session of its own, and fails on any mismatch or on a
 view it cannot read. The GDS is read by ``scripts/handoff_gds.py`` in
-KLayout. On run 23's views it gave:
+KLayout. On run 24's views it gave:
 
 =====================  ===================================================  ======
 view                   what was checked                                     result
@@ -285,7 +279,7 @@ LEF                    size against the frozen outline, every pin's edge    pass
 Liberty, SS and FF     read by OpenSTA, one cell ``mvbf``, ports equal to   pass
                        the LEF pins, the 310 core_clk clock-to-output and
                        setup arcs against the sign-off run's port slacks
-                       (largest difference 16.8 ps at SS and 9.1 ps at
+                       (largest difference 15.0 ps at SS and 10.9 ps at
                        FF, limit 20 ps)
 netlists               both read and linked, the same instances, cells and  pass
                        nets as the final database (``mvbf.v`` leaves out

@@ -638,8 +638,9 @@ split gates came to 375.5 ps at SS and 254.5 ps at FF, with the registers
 spread over 50.4 ps at SS (run 18, layout report on the ECO's database).
 With the gates split at global placement it came to 386.8 ps at SS and
 253.5 ps at FF, spread over 53.9 ps at SS (run 21, layout report on the
-final database), and to the same figures in run 22, the release run of
-release 1.1 from a clean checkout, which meets the 400 ps target.
+final database), and to the same figures in runs 22 and 24, the release
+runs of releases 1.1 and 1.2 from a clean checkout, which meet the 400 ps
+target.
 
 The SRAM clock pins are taken off ``core_clk`` before the tree is built,
 because the builder would give macros a tree of their own and clock them

@@ -52,6 +52,8 @@ run    stage reached           WNS (ps)    TNS      hold SS / FF (ps)  overflow 
 22     routed, after ECO       +10.3       0        +14.0 / +1.3       n.r.      0       11,119 um2
 23     global routing          +2.2        0        +7.6 (SS and FF)   0         n.r.    n.r.
 23     routed, after ECO       +7.9        0        +12.7 / +1.3       n.r.      0       11,119 um2
+24     global routing          +2.2        0        +7.6 (SS and FF)   0         n.r.    n.r.
+24     routed, after ECO       +10.3       0        +14.0 / +1.3       n.r.      0       11,119 um2
 =====  ======================  ==========  =======  =================  ========  ======  ============
 
 Run 8's DRC count is the detailed router's after its first pass, when the
@@ -94,6 +96,7 @@ run    cells synthesized  cells placed  SLVT   exchange slack   angle unit slack
 21     74,279             71,390        5.1%   +628 ps          n.r.
 22     74,279             71,390        5.1%   +628 ps          n.r.
 23     74,279             71,390        5.1%   +628 ps          n.r.
+24     74,279             71,390        5.1%   +628 ps          n.r.
 =====  =================  ============  =====  ===============  ==================
 
 The records are place-01 to place-06, run-07-first-layout,
@@ -101,7 +104,7 @@ run-08-signoff, run-09-routed, run-10-release, run-11-clock-tree,
 run-12-wide-trunk, run-13-leaf-split, run-14-held-eco, run-15-release,
 run-16-gate-split, run-17-fixed-target, run-18-split-routed,
 run-19-split-at-placement, run-20-eco-rounds, run-21-split-signoff,
-run-22-release and run-23-shift-timed. The RTL changed between runs 2, 3 and 4, and again for run 7
+run-22-release, run-23-shift-timed and run-24-release. The RTL changed between runs 2, 3 and 4, and again for run 7
 (a registered reset copy in each unit), so their figures also follow the
 units' own changes. Runs 4 and 6 used the same RTL, and runs 7 to 10 the
 frozen RTL. At global routing the hold figure is the repair's own, against
@@ -136,4 +139,6 @@ and its routed row the sign-off run's. Run 23 is the whole flow again from an em
 build folder, in the checkout, in two calls of make (to detailed routing
 at 289a314, then ``make signoff`` at ea46c44), with the shift constraints
 that time every scan flop; its rows are the flow's own and the sign-off
-run's, as run 22's.
+run's, as run 22's. Run 24 is one whole ``make signoff`` from a clean
+checkout of ea46c44, the release run of release 1.2; its rows are the
+flow's own and the sign-off run's, as run 22's.
