@@ -170,8 +170,8 @@ a report, a review or a failing test. The outline is fixed with it: die
 414.45 x 82.89 um, core from (2.16, 2.16) to (412.29, 80.73) um.
 
 The testbench (twelve runs), coverage, mutants and the four-state check pass
-in CI, which took CI_MINUTES minutes on a clean clone of CI_COMMIT with run 24
-on the machine beside it.
+in CI, which took 19.0 minutes on a clean clone of 3f4d9f4 with the
+machine to itself.
 
 Weaknesses that are known and not fixed:
 
